@@ -41,7 +41,8 @@ Parameter          Value      Meaning
 ========
 
 Lane fields are flat packed vectors, with lane n in bits ``[n*w +: w]`` of a field of w bits a lane. Inputs are
-sampled and outputs are driven on the rising edge of ``clk``. All outputs are driven from registers.
+sampled and outputs are driven on the rising edge of ``clk``. Every output except ``q_ready`` is driven directly from a
+register, and ``q_ready`` is decoded from registered state only.
 
 =====================  ====  =====  ====  =====================================================================
 Port                   Dir   Width  Edge  Meaning
@@ -90,7 +91,8 @@ of the beat. ``q_ready`` is driven from registered state only and never depends 
 high when all of the following hold:
 
 * the pending lane count P is at most (W + 1) x K - 8 = 10, where P counts the active lanes of accepted beats that
-  are neither granted nor expired, after the grants of the current edge,
+  are neither granted nor expired in the state left by the previous edge (its grants done, a beat accepted at that
+  edge included),
 * no touch drain is in progress (section 8.2),
 * no fill has waited four cycles for a free leaf bank (section 7.5),
 * the block is out of reset and the touch sweep has ended (section 10).
@@ -213,8 +215,9 @@ Opcode      Packet             Fields
 3           touch drain        none
 ==========  =================  ======================================================================
 
-The opcode is ``q_active[1:0]``. A configuration packet is executed in the first cycle in which it is the oldest beat
-in the issue window, within its W cycles, and no lane is granted in that cycle. A configuration write takes effect at
+The opcode is ``q_active[1:0]``. A configuration packet is executed in the first cycle in which no older beat has a
+pending lane, which is within its W cycles, and no lane is granted in that cycle. Its ``q_active`` bits do not count in
+the pending lane count P. A configuration write takes effect at
 the stage that reads the same table, so a lookup of a beat accepted after the packet sees the new value and a lookup of
 a beat accepted before it sees the old one. The level-1 table is not cleared by reset, so software must write a
 level-1 node's word before it sets the node's root bit.
@@ -246,13 +249,15 @@ The priority pointer is a lane number, 0 after reset, read live in every grant c
 ends with expired lanes, the pointer moves to the first expired lane of that beat in the current priority order. A beat
 in its last grant cycle is the oldest in the window, so the lane at the pointer is always granted when it is active.
 While a lane stays active and keeps expiring, each move of the pointer brings it at least one lane closer, so a lane
-that is active in consecutive beats expires in at most seven of them in a row.
+that is active in consecutive query beats expires in at most seven of them in a row. A query beat in which the lane is
+not active ends the count, because the pointer may then pass it.
 
 7.3 Misses and the pending-fill table
 -------------------------------------
 
 A lookup misses when its leaf node is present in the level-1 word and the leaf row does not hold it. The lane returns
-``r_retry``. If the node is not in the pending-fill table and an entry is free, an entry is allocated and a fill
+``r_retry``. If the node is not in a pending-fill entry that is still current (not stale) and an entry is free, any
+free entry is allocated and a fill
 request (``m_req_kind`` 0, ``m_req_addr`` the leaf node ID, ``m_req_tag`` the entry number) is queued to the memory
 port. Up to four nodes, one per leaf bank, can be allocated in one cycle, lowest bank first while entries last. A
 node already pending, or a miss with the table full, sends no request. A lane that misses just before its node's
@@ -266,7 +271,8 @@ The fabric may send a fill only while it holds a credit. It holds none after res
 reset sweep and one more each time a fill-buffer slot is freed, at most one pulse a cycle. Fills may return in any
 order, since each carries its request's tag.
 
-A fill whose entry is stale is dropped, its entry is freed and its credit is returned. Otherwise it waits in the fill
+A fill whose entry is stale, on arrival or while it waits in the fill buffer, is dropped, its entry is freed and its
+credit is returned. Otherwise it waits in the fill
 buffer for a leaf bank, as below, and is then written: the word with the entry's tag, the row's valid and fresh bits
 set. The pending entry and the buffer slot are then freed and a credit is returned.
 
@@ -275,12 +281,12 @@ set. The pending entry and the buffer slot are then freed and a credit is return
 
 Fills never delay a granted lane. In each cycle, after the grant, at most one waiting fill is given a leaf bank that the
 granted group does not use, and it is written in that group's leaf access cycle. Among fills that may write, the oldest
-goes first. A fill that may write and has waited four cycles without a free bank holds ``q_ready`` low until it is given
-one, so the window drains and frees its bank.
+goes first. A fill that may write and has waited four cycles in all without a free bank holds ``q_ready`` low until it
+is given one, so the window drains and frees its bank.
 
 Each leaf row has a fresh bit. A fill sets it. The first lookup hit on the row clears it. A fill aimed at a row whose
-fresh bit is set may not write. It waits until the bit clears, or until it has waited ``FRESH_WAIT`` = 64 cycles, and
-then writes. A second fill of the node that the row already holds waits in the same way, and rewrites the same word. Waiting on a fresh bit does not hold ``q_ready`` low. A row is therefore
+fresh bit is set may not write. It waits until the bit clears, or until 64 cycles (``FRESH_WAIT``) have passed since the
+later of its arrival and the last fill write to that row, and then writes. A second fill of the node that the row already holds waits in the same way, and rewrites the same word. Waiting on a fresh bit does not hold ``q_ready`` low. A row is therefore
 kept for at least 64 cycles after its fill, unless its node is looked up first.
 
 8. Touch bits

@@ -1,0 +1,434 @@
+.. ============================================================================
+.. plan.rst  Banderole-SVW implementation plan
+.. ============================================================================
+
+=================================
+Banderole-SVW implementation plan
+=================================
+
+1. Design
+=========
+
+Banderole-SVW is a flat ASAP7 block of about 51,000 standard cells and twelve SRAM macros, clocked at 1.125 GHz.
+Each beat on the west edge carries up to eight lane steps from the ray-march sequencer. The block resolves up to
+K = 6 lane steps a cycle against the root masks, the level-1 table and the leaf cache, and returns every beat whole on
+the east edge a fixed L = 12 cycles after acceptance. Leaf fills and touch rows use the memory port on the north edge.
+Ports, encodings and ordering are defined in the Banderole-SVW interface specification, which takes precedence over
+this plan where the two differ.
+
+One frozen scan-inserted netlist is placed and routed in two outlines. The base outline (level ``svw``, 49%
+utilization) ships in the current stepping. The strip revision (level ``svw_strip``, 55% utilization) cedes a
+full-width strip of the north edge to the texture filter. It is placed and routed afresh from the same netlist, and its
+result is proved equivalent to it.
+
+1.1 Units
+---------
+
+Every unit is one module in its own file. The units and their contents are listed below.
+
+===================  ======  ==================================================================================
+Module               Copies  Contents
+===================  ======  ==================================================================================
+``svw``              1       top level, unit instances and the stage alignment between them
+``svw_pkg``          1       package with the parameters and the address field functions
+``svw_query``        1       issue window of three beats, pair terms, parallel arbiter, priority pointer,
+                             expiry, issue crossbar onto K slots, ``q_ready``
+``svw_config``       1       decode and execution of configuration packets
+``svw_root``         1       root masks of eight volumes (512 flops) and the root bit of each slot
+``svw_l1``           1       level-1 bank addresses and writes, bank output registers, child bit of each slot
+``svw_leaf``         1       leaf bank addresses, 1,024 valid and 1,024 fresh flops, fill writes, invalidate,
+                             bank output registers
+``svw_lane``         K       bank word select, tag compare, classification, masked popcount, brick address
+``svw_skip``         K       exit distance per axis, three 16 x 16 multiplies, minimum and saturation
+``svw_result``       1       result alignment buffer, expired lanes, result register, pipeline-empty flag
+``svw_fill``         1       pending-fill table (8 entries), request queue, fill buffer (4 slots) and credits,
+                             stale marking, kills, fresh wait
+``svw_touch``        1       four touch banks, touch sets, clear after reset, drain
+``svw_mport``        1       request channel arbitration and the ``m_req_*`` registers
+``svw_l1_ram``       4       wrapper of one level-1 macro
+``svw_leaf_ram``     4       wrapper of one leaf macro
+``svw_touch_ram``    4       wrapper of one touch macro
+``svw_clock_gate``   many    wrapper of the ICG cell, one for each gated register group
+``svw_reset_sync``   1       two-flop reset synchroniser with the test-mode bypass
+===================  ======  ==================================================================================
+
+Clock gates serve the wide datapath register groups that load under a valid or an enable: the lane and skip stage
+registers, the bank output registers and the issue-window payload. Control flops are not gated.
+
+2. Pipeline
+===========
+
+2.1 Throughput and latency
+--------------------------
+
+A beat is captured into the issue window at its accepting edge. The window holds up to two beats besides the one being
+captured, and each beat's lanes can be granted in the W = 2 cycles that follow. ``q_ready`` is formed by a few gates
+from registered state, and never from the grant vector or an input. It is high in a cycle when the pending lane count
+P, taken after the grants of the edge that began the cycle and including a beat accepted at that edge, satisfies P <=
+(W + 1) x K - 8 = 10 and the window has room. Full conflict-free beats of eight lanes are then accepted three in every
+four cycles, which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low in reset, during the touch
+sweep and a drain, and while a fill that may write has waited four cycles for a leaf bank (Banderole-SVW interface
+specification, section 4.1).
+
+K is set by trial synthesis, and 4 to 8 is accepted. W follows from K so that full conflict-free beats sustain K. The
+values are given in the table below.
+
+======  ======  ==================
+K       W       L = W + 10
+======  ======  ==================
+4       2       12
+5       3       13
+6       2       12
+7       2       12
+8       2       12
+======  ======  ==================
+
+The specification's latency limit is 14 cycles, so up to two stages can still be added where placed timing needs
+them. Such a stage changes L, which the sequencer schedules on, so it is a change of the interface specification.
+
+2.2 Stage plan
+--------------
+
+Cycles are counted from the accepting edge (edge 0), and edge e ends cycle e. A lane is granted in cycle g, where g is
+1 or 2. The work of each cycle and the register loaded at its end are given below for K = 6 and W = 2.
+
+==========  ====================  ======================================================  ========================
+Cycle       Units                 Work                                                    Register at the end
+==========  ====================  ======================================================  ========================
+0           ``svw_query``         port capture, same-node and same-bank terms against     issue window
+                                  the held lanes
+g           ``svw_query``         grant, expiry, execution of a configuration beat        grant register
+g+1         ``svw_query``,        issue crossbar onto K slots, bank rows and enables,     macro input and slot
+            ``svw_root``,         root bit, choice of a waiting fill for a leaf bank      registers
+            ``svw_fill``          that the group leaves free
+g+2         ``svw_l1``,           macro access, leaf valid and fresh flops read, fill     macros, valid and fresh
+            ``svw_leaf``          write and invalidate clear (the clear wins)             flops
+g+3         ``svw_l1``,           macro clock-to-output and the wire to the channels      bank output registers
+            ``svw_leaf``
+g+4         ``svw_lane``          broadcast of four leaf words and the child bits to      lane input registers
+                                  the K lane units
+g+5         ``svw_lane``          word select, tag compare, child and brick bits,         class registers
+                                  classification, masked popcount
+g+6         ``svw_lane``,         brick address add, touch set, fill request, fresh       address registers, skip
+            ``svw_skip``,         clear on a hit, distance to the boundary per axis       stage 1
+            ``svw_touch``,
+            ``svw_fill``
+g+7, g+8    ``svw_skip``          three 16 x 16 multiplies over two cycles                skip stages 2 and 3
+g+9         ``svw_skip``,         ceiling, minimum of three, saturation                   alignment entry, or the
+            ``svw_result``                                                                result register if g = W
+12          ``svw_result``        result register drives ``r_*``                          (sampled at edge 12)
+==========  ====================  ======================================================  ========================
+
+Lanes granted in cycle 1 wait one cycle in their beat's alignment entry and join the lanes of cycle 2 in the result
+register at edge 11. Expired lanes make no bank access and are filled in as retries by ``svw_result``. A
+configuration write takes effect at the stage that reads the same table (root masks at edge g+1, level-1 words and the
+invalidate at edge g+2), which gives the ordering of the interface specification, section 6.
+
+3. Memories
+===========
+
+The twelve macros are listed below. Each is single-clocked from ``clk`` and sits behind a wrapper, and its instances
+are found by master name.
+
+=============  =====  ======================  =======  =============  ===================================  ======
+Role           Count  Macro                   Words    Size (um)      Ports                                Power
+=============  =====  ======================  =======  =============  ===================================  ======
+level-1 table  4      ``fakeram7_128x64``     128x64   16.72 x 21.60  one read or write port               1.2 mW
+leaf cache     4      ``fakeram_256x128``     256x128  16.72 x 84.00  one read or write port               3.2 mW
+touch bits     4      ``fakeregfile_128x64``  128x64   8.36 x 33.60   one read port, one bit-masked write  1.2 mW
+=============  =====  ======================  =======  =============  ===================================  ======
+
+The macro area is 4 x 361.2 + 4 x 1,404.5 + 4 x 280.9 = 8,186 um2. A leaf word uses 101 of its 128 bits (brick mask,
+base and tag), and the rest is written as zero.
+
+All three are the platform's abstract models with a typical-only Liberty view, so every macro timing and power figure
+in this plan is an estimate. The power figures are the specification's. Clock-to-output is 218 ps, and setup and hold
+are 50 ps at every corner. Sign-off derates typical-only views by 10%, which gives 240 ps of clock-to-output and 55 ps
+of setup and hold. Every signal pin is on M4 at the left edge of the macro, and the supply pins are M4 stripes across
+its full width.
+
+The project writes the simulation models of all three macros. The platform ships an empty stub of
+``fakeram7_128x64``, a ``fakeregfile_128x64`` model with the ports of a single-port RAM, and a ``fakeram_256x128``
+model that ORs the write data into the old word and reads unknown data while the macro is not enabled. In the
+project's models a write replaces the word, read data is registered and held until the next enabled access, and the
+register file's write is bit-masked. A write to a single-port macro also reads the word.
+
+4. Clocking
+===========
+
+There is one clock port, ``clk``, on the south edge, and no asynchronous clock. The two modes are given below.
+
+=======  ===============  ========  ==============================  ==================================
+Mode     SDC clock        Period    Case analysis                   Port delays
+=======  ===============  ========  ==============================  ==================================
+func     ``core_clk``     888.8 ps  scan_en = 0, test_mode = 0      the specification's
+shift    ``shift_clk``    10 ns     scan_en = 1, test_mode = 1      4.0 ns in and out on every port
+=======  ===============  ========  ==============================  ==================================
+
+The design is flat, so there is no hierarchy to time across and every path is timed in one netlist. The clock tree is
+built of LVT cells. Port registers stay near the mean clock arrival of the tree, because the port budgets count from
+it.
+
+The macros are clocked about 40 ps ahead of the flops that drive them, so that their hold is met by skew and not by
+delay cells. At the fast corner a scan flop's clock-to-output is about 30 to 40 ps, against 55 ps of derated macro hold
+and 8 ps of uncertainty. With balanced clocks each of the 1,420 macro data and control inputs would need one or two
+delay cells, which would use most of the hold-cell budget of section 9. The early clock costs the register-to-macro
+paths 40 ps of setup, which they can spare since they hold only wire, and it gives the macro read stage 40 ps more.
+
+The path from ``rst_n`` to the first synchroniser stage is bounded by a maximum delay and has no hold check, because
+the pin is asynchronous. That exception carries its written reason in the constraints.
+
+5. Reset
+========
+
+5.1 Action
+----------
+
+There is one clock domain, so a reset always acts on the whole block. ``rst_n`` is asynchronous at the pin and passes
+the two-flop synchroniser in ``svw_reset_sync``, whose output resets the control state synchronously. A synchronous
+reset is used because ASAP7 has no scan flop with an asynchronous reset.
+
+Only control state is reset: the root masks, the leaf valid and fresh bits, the issue window, the pipeline valid bits,
+the pending-fill table, the fill buffer, the request queue, the credit count, the drain state and the priority
+pointer. Datapath registers and the SRAM contents are not reset, because a reset gate in front of each of about
+13,000 flops would add thousands of cells and a gate delay to every stage. A reset drops every beat, fill, request and
+drain in progress, and no beat accepted before it returns a result after it. While ``rst_n`` is low the fill fabric
+resets its own end of the memory port, as the Banderole-SVW interface specification, section 10, requires.
+
+After the synchroniser releases, ``svw_touch`` clears the four touch banks in 128 cycles. ``q_ready`` rises when that
+sweep ends, and four ``m_fill_credit`` pulses follow. In test mode (``test_mode`` high) the synchroniser is bypassed
+so that ``rst_n`` resets the control state directly.
+
+5.2 Minimum length
+------------------
+
+The specification's minimum low time of ``rst_n`` is 8 cycles. It is derived from the path that a reset takes to the
+outputs, which is given below.
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+uncertain sampling of the falling ``rst_n``    1
+first synchroniser stage                       1
+second synchroniser stage                      1
+output registers take their reset values       1
+=============================================  ======
+
+Every output is therefore quiet at most 4 cycles after ``rst_n`` falls. The minimum doubles that to 8 cycles, so that
+every output is quiet for at least four cycles before ``rst_n`` rises. Transfers on any port in a cycle in which
+``rst_n`` is low are void, so a reset of any length from 8 cycles leaves both ends of the memory port with matching
+credits.
+
+6. Scan and test
+================
+
+Every flop is a scan flop (SDFH). Synthesis keeps DFFHQx4 out, because it has no scan twin, so every flop maps to
+DFFHQN, and the flops are swapped for SDFH after the floorplan. The chains are stitched after global placement in the
+order of the flops' locations.
+
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flop. With about 13,000 flops a
+chain is about 1,625 flops long, which takes 16.3 us to load at 100 MHz. SDFH has only an inverted output, so every
+chain inverts at each flop, and the pattern at ``scan_out[i]`` is the inverse of the one at ``scan_in[i]`` when the
+chain length is odd. No chain ends on the first stage of the reset synchroniser.
+
+The clock gates are ICG cells with SE driven by ``scan_en``, so every gated register shifts. In the RTL ``scan_out``
+is tied low until the chains are stitched.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is derived from the areas below and is set at RTL freeze from the first synthesis. Taps are counted with
+the standard cells.
+
+=========================================  ===============  ===============
+Item                                       Base outline     Strip revision
+=========================================  ===============  ===============
+macro area (um2)                           8,186            8,186
+standard-cell area after tree and repair   about 8,700      about 8,700
+total (um2)                                16,886           16,886
+target utilization                         49%              55%
+core area (um2)                            34,460           30,700
+core (um)                                  190 x 180        190 x 161
+utilization at that core                   49.4%            55.2%
+width to height                            1.06             1.18
+=========================================  ===============  ===============
+
+The base core is the near-square rectangle, no more than 1.1 times as wide as it is tall. The strip revision keeps the
+width and moves the north edge south by 19 um.
+
+7.2 Macro row
+-------------
+
+The macros form one row along the north edge, with the tops of the leaf macros 4 um below the edge. The groups from
+west to east are listed below.
+
+========  ===============================  ==============  ===========================================
+Group     Macros                           Size (um)       Arrangement
+========  ===============================  ==============  ===========================================
+level-1   four ``fakeram7_128x64``         43.4 x 45.2     two columns of two banks, 10 um channel
+leaf A    leaf banks 0 and 1               45.4 x 84.0     bank 0 MY, bank 1 R0, 12 um channel
+leaf B    leaf banks 2 and 3               45.4 x 84.0     bank 2 MY, bank 3 R0, 12 um channel
+touch     four ``fakeregfile_128x64``      28.7 x 69.2     two columns of two banks, 12 um channel
+========  ===============================  ==============  ===========================================
+
+With 4 um between groups the row is 43.4 + 45.4 + 45.4 + 28.7 + 3 x 4 = 175 um wide, which leaves about 7.5 um at
+each end of the 190 um core. Macros are placed R0 or MY only, so that the column west of each channel is mirrored and
+every macro's M4 pins face the channel. Each macro has a 2 um halo. The 10 um channel therefore keeps 6 um of rows and
+the 12 um channels keep 8 um. The 4 um gaps between groups face only the backs of macros and hold no rows.
+
+The channels hold the bank output registers, the fill write data and the touch write decoders. Every channel row
+ends in a tap cell at both ends, because ASAP7's end cap is its tap cell, so every cell there lies within 30 um of a
+tap.
+
+7.3 Logic placement
+-------------------
+
+The lane datapath runs below the macro row, from the query logic at the west edge to the result registers at the east
+edge, in the order of the lanes. The leaf words come down from the channels of leaf pairs A and B to the lane units,
+and the child bits from the level-1 channel. The memory-port registers sit in the 4 um band above the macros, under
+the north pins, where the halo leaves 2 um (seven rows). Below the row and its halo the lane band is about 90 um tall
+in the base outline and 71 um in the strip revision.
+
+7.4 Pins
+--------
+
+The pins are placed by edge as given below. Heights are measured from the south edge of the core.
+
+=====  ===================  =====  =====  ==================================================================
+Edge   Ports                Pins   Layer  Band
+=====  ===================  =====  =====  ==================================================================
+west   ``q_*``              803    M4     below 108 um, ordered by lane
+east   ``r_*``              425    M4     lower 80 um, ordered by lane
+north  ``m_*``              219    M5     middle 110 um of the edge (x from 40 to 150 um)
+south  clock, reset, test   20     M5     middle of the edge
+=====  ===================  =====  =====  ==================================================================
+
+The total is 1,467 pins. Every west and east pin lies below 0.85 of the base height (153 um), so it also lies inside
+the strip outline. The query pins also stay below the level-1 group in both outlines, whose lower halo edge is at
+128.8 um in the base and 109.8 um in the strip. The densest band is the west edge, with 2.7 M4 tracks a pin.
+
+In the strip revision the west, east and south pins keep their layer and position. The north pins keep their layer,
+order and x position on the new edge, and the macro row moves south with the edge. The pin comparison between the two
+revisions checks these rules.
+
+8. Power grid
+=============
+
+The grid has M1 and M2 rails under the standard-cell rows, horizontal straps on M8 and vertical straps on M9. Signals
+route on M1 to M7 only. The M9 straps drop via stacks to the rails. The M8 straps join the M9 straps and, over the
+macro row, drop via stacks to the macros' M4 supply stripes. The GPU's grid feeds each supply every 30 um along every
+M9 strap, and those points are the sign-off power sources. The block is flat, so the whole of the specification's 3%
+IR-drop limit is this level's, which is 21 mV on each supply at 0.7 V.
+
+The power at TT is about 45 mW, or 64 mA on each supply. The macros draw 22.4 mW by the specification's estimates
+(4 x 1.2 + 4 x 3.2 + 4 x 1.2 mW) and the logic and clock about 22.6 mW. The current densities are about 1.9 uA/um2 in
+the lane band, 3.3 uA/um2 over a leaf macro and 6.1 uA/um2 over a touch macro. Twice the lane-band average is used for
+the logic, to cover the skip units.
+
+The straps chosen are 1.6 um wide on M8 and M9. Each supply has an M9 strap every 20 um and an M8 strap every 10 um.
+The sheet resistance of M8 and M9 is 0.4 ohm a square, and the M1 and M2 rails in parallel are 28 ohm/um. The
+estimated drop of each part is given below.
+
+=============================================  ===========================================  ========
+Part                                           Model                                        Drop
+=============================================  ===========================================  ========
+M1 and M2 rails between M9 straps (20 um)      uniform load, fed at both ends               2.8 mV
+via stack from M9 to a rail                    20 cuts, 81 ohm a single stack               0.2 mV
+M9 strap between source points (30 um)         uniform load of a 20 um column               2.1 mV
+M8 strap over the touch macros                 uniform load of a 10 um row between M9       0.8 mV
+worst standard cell                            rails, via stack and M9                      about 5 mV
+worst macro supply stripe                      M8 and M9 over the macro row                 about 3 mV
+=============================================  ===========================================  ========
+
+The worst estimate is about a quarter of the 21 mV limit. The remainder covers uneven activity, which the sign-off
+takes from the workload run, and current crowding at the source points. A denser M9 pitch is avoided, because each
+via stack to the rails blocks tracks on M3 to M7.
+
+9. Timing budgets
+=================
+
+Timing is closed at SS, 0.63 V and 100 C with 25 ps of setup uncertainty and 5% OCV on every cell and net, and hold
+at FF with 8 ps of uncertainty. Input minimum delays are 0. A budget is the period less the outside delay and the
+uncertainty, divided by 1.05. The budgets are given below.
+
+==================================  ==============================  ============  =============================
+Path                                Formula                         Budget        Content
+==================================  ==============================  ============  =============================
+``q_*`` input to its flop           (888.8 - 400 - 25) / 1.05       442 ps        input buffer, wire, capture
+``q_ready`` from its clock          (888.8 - 400 - 25) / 1.05       442 ps        a few gates from flops
+``m_*`` input or output             (888.8 - 480 - 25) / 1.05       366 ps        port registers under the pins
+``r_*`` from its clock              (888.8 - 355 - 25) / 1.05       485 ps        result flop, no logic
+internal stage                      (888.8 - 25) / 1.05 - 100       about 725 ps  logic and wire
+macro read to the channel register  (888.8 - 25) / 1.05 - 240 - 25  558 ps        wire in the channel
+==================================  ==============================  ============  =============================
+
+The internal stage allows about 100 ps for the scan flop's clock-to-output and setup at SS. The grant and the issue
+crossbar sit in separate cycles for that reason, and the arbiter is parallel, with no priority chain.
+
+Hold is closed at FF, with 55 ps of derated hold at each of the 1,420 macro data and control inputs, met mostly by the
+early macro clock of section 4. At most 2,000 hold cells are allowed in all.
+
+Synthesis uses LVT and SLVT cells, LVT first, so the flops and the clock tree are LVT. SLVT is used only where timing
+repair needs it, up to the specification's 28% of the cells.
+
+10. Cell budget
+===============
+
+The cell estimate at K = 6, before the clock tree and repair, is given below by unit. The last row takes the figures
+of the trial synthesis once it has run.
+
+==================================================  =================================================  ===========
+Unit                                                Modules                                            Cells
+==================================================  =================================================  ===========
+query unit with its three-beat window               ``svw_query``                                      7,500
+root masks                                          ``svw_root``                                       3,000
+bank interface with the leaf valid and fresh flops  ``svw_l1``, ``svw_leaf``                           5,500
+lane pipeline registers                             ``svw_lane``, ``svw_skip``                         6,000
+select and rank                                     ``svw_lane``                                       7,800
+skip units                                          ``svw_skip``                                       15,600
+result alignment and register                       ``svw_result``                                     2,500
+fill and memory port                                ``svw_fill``, ``svw_mport``                        2,500
+touch, configuration and reset                      ``svw_touch``, ``svw_config``, ``svw_reset_sync``  800
+total, planned                                      all                                                51,200
+total, trial synthesis at K = 6                     all                                                not yet run
+==================================================  =================================================  ===========
+
+The flop count is about 13,000. The standard-cell area is about 8,700 um2 after the tree and repair. The
+specification's ceiling is 100,000 cells. Trial synthesis sets K within 4 to 8.
+
+11. Targets
+===========
+
+The targets of the Banderole-SVW requirements and the check that covers each are listed below. Sign-off checks are
+those of the ``signoff`` command, run by ``make signoff`` on both levels.
+
+===========================================  ===========================  ==================================================
+Target                                       Value                        Checked by
+===========================================  ===========================  ==================================================
+core clock, setup                            888.8 ps at SS, 5% OCV       sign-off timing (slack, sdc, corners)
+hold                                         at FF, 8 ps uncertainty      sign-off timing (slack)
+scan shift clock                             10 ns                        sign-off timing, shift mode
+no asynchronous clocks, reset synchroniser   one clock                    sign-off crossings and constrained
+port delays                                  q 400, r 355, m 480 ps       sign-off sdc and slack
+full scan, eight balanced chains             every flop                   scan shift simulation through every chain, CI
+                                                                          floorplan check
+clock gating                                 ICG, SE = scan_en            sign-off timing (gating), scan shift simulation
+Vt mix                                       SLVT at most 28% of cells    project script on the final netlist
+utilization                                  49% and 55%                  sign-off placement, CI floorplan check
+routing layers                               signal M1 to M7, supply M8   sign-off routing, CI floorplan check
+                                             and M9
+static IR drop                               3% of each supply            sign-off ir
+outline, macro orientation, pin edges        sections 7.1 to 7.4          CI floorplan check
+throughput                                   K = 6 lane steps a cycle     bench workload run, goal ``bench_steps_per_cycle``
+latency                                      at most 14 cycles, fixed     latency assertion in every bench run, goal
+                                                                          ``bench_latency_cycles``
+control outputs known after reset            no unknown                   four-state Icarus simulation
+strip revision                               same netlist, equivalent     sign-off equiv and frozen of ``svw_strip``
+pins of the two revisions                    section 7.4                  pin comparison script
+testbench, coverage, mutants                 the sign-off bars            sign-off bench, coverage, mutants, gatesim
+DRC and LVS                                  no error beyond a stock      sign-off drc and lvs
+                                             block's
+===========================================  ===========================  ==================================================
