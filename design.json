@@ -1,6 +1,23 @@
 {
   "top": "svw",
-  "files": [],
+  "files": ["rtl/svw_pkg.sv",
+            "rtl/svw_clock_gate.sv",
+            "rtl/svw_reset_sync.sv",
+            "rtl/svw_l1_ram.sv",
+            "rtl/svw_leaf_ram.sv",
+            "rtl/svw_touch_ram.sv",
+            "rtl/svw_query.sv",
+            "rtl/svw_config.sv",
+            "rtl/svw_root.sv",
+            "rtl/svw_l1.sv",
+            "rtl/svw_leaf.sv",
+            "rtl/svw_lane.sv",
+            "rtl/svw_skip.sv",
+            "rtl/svw_fill.sv",
+            "rtl/svw_touch.sv",
+            "rtl/svw_mport.sv",
+            "rtl/svw_result.sv",
+            "rtl/svw.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,0 +1,28 @@
+// ============================================================================
+// svw_touch_ram.sv  Touch bank, 128 rows of 64 masked bits
+// ============================================================================
+
+module svw_touch_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_row,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_row,
+  input  logic [63:0] write_mask,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_ram (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_row),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_row),
+    .wmask_in  (write_mask),
+    .wdata_in  (write_data)
+  );
+
+endmodule
