@@ -27,7 +27,7 @@ The parameters below are fixed for this release.
 =================  =========  ==================================================================
 Parameter          Value      Meaning
 =================  =========  ==================================================================
-``ISSUE_WIDTH``    6          K, lane steps granted per cycle at most
+``ISSUE_WIDTH``    4          K, lane steps granted per cycle at most
 ``GRANT_WINDOW``   2          W, cycles after acceptance in which a lane can be granted
 ``LATENCY``        12         L, cycles from acceptance to the result beat (W + 10)
 ``PENDING_FILLS``  8          entries of the pending-fill table (request tags 0 to 7)
@@ -90,14 +90,14 @@ A beat is accepted at a rising edge of ``clk`` at which ``q_valid`` and ``q_read
 of the beat. ``q_ready`` is driven from registered state only and never depends on any input in the same cycle. It is
 high when all of the following hold:
 
-* the pending lane count P is at most (W + 1) x K - 8 = 10, where P counts the active lanes of accepted beats that
+* the pending lane count P is at most (W + 1) x K - 8 = 4, where P counts the active lanes of accepted beats that
   are neither granted nor expired in the state left by the previous edge (its grants done, a beat accepted at that
   edge included),
 * no touch drain is in progress (section 8.2),
 * no fill has waited four cycles for a free leaf bank (section 7.5),
 * the block is out of reset and the touch sweep has ended (section 10).
 
-With conflict-free query beats of eight active lanes this accepts three beats in every four cycles, which is exactly
+With conflict-free query beats of eight active lanes this accepts one beat in every two cycles, which is exactly
 K lane steps a cycle.
 
 4.2 Result beat
@@ -256,11 +256,11 @@ not active ends the count, because the pointer may then pass it.
 -------------------------------------
 
 A lookup misses when its leaf node is present in the level-1 word and the leaf row does not hold it. The lane returns
-``r_retry``. If the node is not in a pending-fill entry that is still current (not stale) and an entry is free, any
-free entry is allocated and a fill
-request (``m_req_kind`` 0, ``m_req_addr`` the leaf node ID, ``m_req_tag`` the entry number) is queued to the memory
+``r_retry``. If the node is not in the pending-fill table and an entry is free, any free entry is allocated and a
+fill request (``m_req_kind`` 0, ``m_req_addr`` the leaf node ID, ``m_req_tag`` the entry number) is queued to the memory
 port. Up to four nodes, one per leaf bank, can be allocated in one cycle, lowest bank first while entries last. A
-node already pending, or a miss with the table full, sends no request. A lane that misses just before its node's
+node already pending, or a miss with the table full, sends no request. A stale entry still counts as pending, so its
+node is requested again only after the stale fill has returned and freed the entry. A lane that misses just before its node's
 fill is written can request the node again; the second fill rewrites the same word.
 
 7.4 Fill return and credits

@@ -7,7 +7,7 @@ package svw_pkg;
   // --------------------------------------------------------------------------
   // Parameters
   // --------------------------------------------------------------------------
-  localparam int ISSUE_WIDTH   = 6;
+  localparam int ISSUE_WIDTH   = 4;
   localparam int GRANT_WINDOW  = 2;
   localparam int LATENCY       = 12;
   localparam int LANES         = 8;

@@ -123,6 +123,7 @@ module svw_query
   logic [LANES-1:0]       age0_pending;
   logic [LANES-1:0]       age1_pending;
   logic [LANES-1:0]       age0_excess;
+  logic                   age0_over;
   lane_step_t [LANES-1:0] age0_step;
   lane_step_t [LANES-1:0] age1_step;
   lane_step_t [LANES-1:0] age2_step;
@@ -429,6 +430,15 @@ module svw_query
 
   assign port_at_least = at_least(q_active);
 
+  // At small K a full beat alone can pass the limit
+  logic port_over;
+
+  if (PENDING_LIMIT >= LANES) begin : g_over_never
+    assign port_over = 1'b0;
+  end else begin : g_over_count
+    assign port_over = port_at_least[PENDING_LIMIT];
+  end
+
   always_comb begin
     for (int j = 1; j <= LANES; j++) begin
       if (PENDING_LIMIT + 1 - j <= 0) begin
@@ -451,6 +461,7 @@ module svw_query
       age0_pending <= '0;
       age1_pending <= '0;
       age0_excess  <= '0;
+      age0_over    <= 1'b0;
     end else begin
       age0_query   <= accept & ~q_config;
       age1_query   <= age0_query;
@@ -460,6 +471,7 @@ module svw_query
       age0_pending <= q_active & {LANES{accept & ~q_config}};
       age1_pending <= age0_pending & ~granted[REQUESTERS-1:LANES];
       age0_excess  <= port_excess & {LANES{accept & ~q_config}};
+      age0_over    <= port_over & accept & ~q_config;
     end
   end
 
@@ -624,7 +636,7 @@ module svw_query
 
   assign drain_waiting = (age0_config & (age0_active[1:0] == OP_DRAIN))
                        | (age1_config & (age1_active[1:0] == OP_DRAIN));
-  assign over_limit    = |(at_least(age1_pending) & age0_excess);
+  assign over_limit    = age0_over | (|(at_least(age1_pending) & age0_excess));
   assign q_ready       = ~rst & ~fill_stall & ~touch_busy & ~drain_start & ~drain_waiting & ~over_limit;
 
   assign beat_valid  = age2_query;
