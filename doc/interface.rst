@@ -222,9 +222,11 @@ the stage that reads the same table, so a lookup of a beat accepted after the pa
 a beat accepted before it sees the old one. The level-1 table is not cleared by reset, so software must write a
 level-1 node's word before it sets the node's root bit.
 
-A leaf invalidate clears all 1,024 valid bits and fresh bits in one cycle, marks every pending-fill entry stale and
-kills every fill that has been given a leaf bank and is not yet written. Lookups of beats accepted after the packet
-miss until their nodes are filled again.
+A leaf invalidate acts in the packet's leaf access cycle, two cycles after it executes. In that cycle it clears all
+1,024 valid bits and fresh bits and marks every pending-fill entry stale. Every fill of a stale entry is then dropped:
+one that arrives later, one waiting in the fill buffer, one given a leaf bank and not yet written, and one given a bank
+in that same cycle. Lookups of beats accepted after the packet miss until their nodes are filled again. No lane of a
+beat accepted after a configuration packet is granted before the packet executes.
 
 7. Arbitration, retries and fills
 =================================
@@ -271,8 +273,8 @@ The fabric may send a fill only while it holds a credit. It holds none after res
 reset sweep and one more each time a fill-buffer slot is freed, at most one pulse a cycle. Fills may return in any
 order, since each carries its request's tag.
 
-A fill whose entry is stale, on arrival or while it waits in the fill buffer, is dropped, its entry is freed and its
-credit is returned. Otherwise it waits in the fill
+A fill whose entry is stale, when it arrives or at any time before it is written, is dropped, its entry is freed and
+its credit is returned. Otherwise it waits in the fill
 buffer for a leaf bank, as below, and is then written: the word with the entry's tag, the row's valid and fresh bits
 set. The pending entry and the buffer slot are then freed and a credit is returned.
 
@@ -284,10 +286,16 @@ granted group does not use, and it is written in that group's leaf access cycle.
 goes first. A fill that may write and has waited four cycles in all without a free bank holds ``q_ready`` low until it
 is given one, so the window drains and frees its bank.
 
-Each leaf row has a fresh bit. A fill sets it. The first lookup hit on the row clears it. A fill aimed at a row whose
-fresh bit is set may not write. It waits until the bit clears, or until 64 cycles (``FRESH_WAIT``) have passed since the
-later of its arrival and the last fill write to that row, and then writes. A second fill of the node that the row already holds waits in the same way, and rewrites the same word. Waiting on a fresh bit does not hold ``q_ready`` low. A row is therefore
-kept for at least 64 cycles after its fill, unless its node is looked up first.
+Each leaf row has a fresh bit. A fill sets it. The first lookup hit on the row clears it, unless a fill has written
+the row since that lookup's leaf access. A fill aimed at a row whose fresh bit is set may not write. It waits until
+the bit clears, or until 64 cycles (``FRESH_WAIT``) have passed since the later of its arrival and the last fill write
+to that row, and then writes. A second fill of the node that the row already holds waits in the same way, and rewrites
+the same word. A fill may not be given a leaf bank while another fill of the same row holds one and is not yet
+written. A fill holds ``q_ready`` low only while no fresh bit holds it back.
+
+A written word is therefore hit once or kept for 64 cycles. A lane that retried on a miss finds its node's word if its
+step is accepted again within FRESH_WAIT - L + 3 = 55 cycles of its result beat and is granted at that attempt. A lane
+that expires in between can find the node replaced, and then requests it again.
 
 8. Touch bits
 =============
@@ -332,7 +340,8 @@ void. While ``rst_n`` is low the fabric clears its credit count, drops its outst
 keeps ``m_fill_valid`` low until the first ``m_fill_credit`` pulse after reset.
 
 After the synchroniser releases, the touch banks are cleared in ``SWEEP_CYCLES`` = 128 cycles, ``q_ready`` rises when
-the sweep ends, and four ``m_fill_credit`` pulses follow. No beat accepted before a reset returns a result after it.
+the sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count ``m_fill_credit`` pulses from the
+128th cycle after ``rst_n`` rises at the latest. No beat accepted before a reset returns a result after it.
 
 In test mode (``test_mode`` high) the synchroniser is bypassed.
 
