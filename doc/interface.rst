@@ -222,10 +222,10 @@ the stage that reads the same table, so a lookup of a beat accepted after the pa
 a beat accepted before it sees the old one. The level-1 table is not cleared by reset, so software must write a
 level-1 node's word before it sets the node's root bit.
 
-A leaf invalidate acts in the packet's leaf access cycle, two cycles after it executes. In that cycle it clears all
-1,024 valid bits and fresh bits and marks every pending-fill entry stale. Every fill of a stale entry is then dropped:
-one that arrives later, one waiting in the fill buffer, one given a leaf bank and not yet written, and one given a bank
-in that same cycle. Lookups of beats accepted after the packet miss until their nodes are filled again. No lane of a
+A leaf invalidate marks every pending-fill entry stale in the cycle after it executes, and clears all 1,024 valid
+bits and fresh bits in the packet's leaf access cycle, one cycle later. Every fill of a stale entry is dropped: one
+that arrives later, one waiting in the fill buffer, and one given a leaf bank and not yet written, whose write the
+clear overrides. Lookups of beats accepted after the packet miss until their nodes are filled again. No lane of a
 beat accepted after a configuration packet is granted before the packet executes.
 
 7. Arbitration, retries and fills
