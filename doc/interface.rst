@@ -216,7 +216,7 @@ Opcode      Packet             Fields
 ==========  =================  ======================================================================
 
 The opcode is ``q_active[1:0]``. A configuration packet is executed in the first cycle in which no older beat has a
-pending lane, which is within its W cycles, and no lane is granted in that cycle. Its ``q_active`` bits do not count in
+pending lane or a packet still to execute, which is within its W cycles, and no lane is granted in that cycle. Its ``q_active`` bits do not count in
 the pending lane count P. A configuration write takes effect at
 the stage that reads the same table, so a lookup of a beat accepted after the packet sees the new value and a lookup of
 a beat accepted before it sees the old one. The level-1 table is not cleared by reset, so software must write a

@@ -383,6 +383,14 @@ module svw
   logic [K*SKIP_WIDTH-1:0]  skip_distance;
 
   for (genvar k = 0; k < K; k++) begin : g_lane
+    logic [1:0] lane_leaf_bank;
+    logic [4:0] lane_leaf_tag;
+    logic [5:0] lane_brick_index;
+
+    assign lane_leaf_bank   = leaf_bank(stage_step[3][k].pos_x, stage_step[3][k].pos_y, stage_step[3][k].pos_z);
+    assign lane_leaf_tag    = leaf_tag(stage_step[3][k].volume, stage_step[3][k].pos_x, stage_step[3][k].pos_y);
+    assign lane_brick_index = brick_index(stage_step[3][k].pos_x, stage_step[3][k].pos_y, stage_step[3][k].pos_z);
+
     svw_lane u_lane (
       .clk               (clk),
       .rst               (rst),
@@ -390,9 +398,9 @@ module svw
       .in_valid          (stage_valid[3][k]),
       .in_root_bit       (root_bit_data[k]),
       .in_child_bit      (child_bit[k]),
-      .in_leaf_bank      (leaf_bank(stage_step[3][k].pos_x, stage_step[3][k].pos_y, stage_step[3][k].pos_z)),
-      .in_leaf_tag       (leaf_tag(stage_step[3][k].volume, stage_step[3][k].pos_x, stage_step[3][k].pos_y)),
-      .in_brick_index    (brick_index(stage_step[3][k].pos_x, stage_step[3][k].pos_y, stage_step[3][k].pos_z)),
+      .in_leaf_bank      (lane_leaf_bank),
+      .in_leaf_tag       (lane_leaf_tag),
+      .in_brick_index    (lane_brick_index),
       .in_leaf_word      (leaf_word),
       .in_leaf_row_valid (leaf_row_valid),
       .cls_valid         (class_valid[k]),

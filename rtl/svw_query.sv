@@ -636,8 +636,22 @@ module svw_query
 
   assign drain_waiting = (age0_config & (age0_active[1:0] == OP_DRAIN))
                        | (age1_config & (age1_active[1:0] == OP_DRAIN));
-  assign over_limit    = age0_over | (|(at_least(age1_pending) & age0_excess));
-  assign q_ready       = ~rst & ~fill_stall & ~touch_busy & ~drain_start & ~drain_waiting & ~over_limit;
+  // Age 1 alone can pass the limit at small K, after a grant cycle with conflicts
+  logic             age1_over;
+  logic [LANES-1:0] age1_at_least;
+
+  assign age1_at_least = at_least(age1_pending);
+
+  if (PENDING_LIMIT >= LANES) begin : g_kept_never
+    assign age1_over = 1'b0;
+  end else begin : g_kept_count
+    assign age1_over = age1_at_least[PENDING_LIMIT];
+  end
+
+  // No reset term: the sweep flag is set by reset from the next edge, so q_ready
+  // stays clear of the test-mode reset bypass.
+  assign over_limit    = age0_over | age1_over | (|(age1_at_least & age0_excess));
+  assign q_ready       = ~fill_stall & ~touch_busy & ~drain_start & ~drain_waiting & ~over_limit;
 
   assign beat_valid  = age2_query;
   assign beat_active = age2_active;
