@@ -15,11 +15,15 @@ only faults that they could show with a failing case. Each fault was fixed in th
 interface specification where it concerned the ports. A second review of the revised plan, under the same rules,
 found rows DR-12 to DR-16. A miscount of the pins (1,466 for 1,467) was also corrected.
 
+Rows DR-17 to DR-22 were found later by the Murphi models of the fill protocol and the lookup pipeline, whose
+counterexamples failed the plan as it stood (Banderole-SVW fill protocol models, section 5). Faults found in the RTL
+by the first runs at K = 4 are listed separately in section 3.
+
 2. Findings
 ===========
 
-The findings are listed below with their fixes and the tests or runs that cover them. A covering test that does not
-exist yet is marked as planned.
+The findings are listed below with their fixes and the tests or runs that cover them. Bench runs are named by their
+test name. A covering test that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -35,32 +39,32 @@ exist yet is marked as planned.
        4.0 lane steps a cycle instead of K. K = 5 and K = 7 failed the same way.
      - high
      - An issue window of up to two pending beats besides the one being captured, granted oldest beat first.
-       ``q_ready`` is high while P <= (W + 1) x K - 8, which accepts three full beats in four cycles at K = 6.
-       W = 2, or W = 3 for K = 5.
-     - planned: bench run workload (``FIGURE steps_per_cycle``, goal of at least 6.0)
+       ``q_ready`` is high while P <= (W + 1) x K - 8, which accepts three full beats in four cycles at K = 6 and
+       one in two cycles at K = 4. W = 2, or W = 3 for K = 5.
+     - bench run workload (``FIGURE steps_per_cycle``, 4.000 at K = 4, against a locked goal still at 6.0)
    * - DR-02
      - A conflict-free beat of eight lanes at K = 6 returned lanes 0 to 5 in cycle 11 and lanes 6 and 7 in cycle 12.
        Eight lanes in eight rows of one bank returned in cycle 18. The latency was neither fixed nor within 14.
      - high
      - Every beat returns whole through a result alignment buffer, exactly L = W + 10 cycles after acceptance. A lane
        not granted within W cycles returns ``r_retry`` and makes no bank access.
-     - planned: latency assertion in every bench run, bench run conflicts (eight lanes in eight rows of one leaf
-       bank), ``FIGURE latency_cycles`` against its goal of at most 14
+     - latency and whole-beat checks in every bench run, bench run conflicts (eight lanes in eight rows of one leaf
+       bank), bench run workload (``FIGURE latency_cycles`` 12, goal at most 14)
    * - DR-03
      - A fill reserved leaf bank 2 in the grant cycle of a four-lane conflict-free beat. The lane on bank 2 slipped a
        cycle and came out on a second result beat.
      - high
      - Fills never delay a granted lane. After the grant, a fill takes a leaf bank that the group leaves free. A fill
        that may write and has waited four cycles for a bank holds ``q_ready`` low until it gets one.
-     - planned: bench run fills (a fill every cycle against conflict-free beats) with the latency assertion
+     - bench run fills (a fill in flight every cycle against conflict-free beats) with the latency checks
    * - DR-04
      - An invalidate was accepted at T while a fill requested before it had been given a bank at T+2. The fill wrote
        at T+4 and set the valid bit, so a lookup at T+5 hit the word from before the invalidate.
      - high
      - The invalidate marks every pending entry stale and kills every fill that has a bank and is not yet written.
        When a clear and a fill write meet in one cycle, the clear wins.
-     - lookup pipeline model, planned: bench run invalidate (the packet at every offset from -3 to +3 cycles around
-       a fill)
+     - lookup pipeline model, bench run invalidate (fills arriving at every offset from -4 to +4 cycles around
+       the packet)
    * - DR-05
      - The walker was reset alone while a fill for tag 3 was outstanding. The fabric then held eight credits for four
        slots, and the old fill landed on a new entry 3 of another node as valid data. A drain under way ended without
@@ -69,7 +73,7 @@ exist yet is marked as planned.
      - ``rst_n`` resets both ends of the memory port. While it is low the fabric clears its credits and drops its
        outstanding fills and any partial drain, and ``m_fill_valid`` stays low until the first credit pulse. Reset
        clears all control state.
-     - fill protocol model, planned: bench run reset_mid, fabric model assertions in every bench run
+     - fill protocol model, bench run reset_mid, fabric model assertions in every bench run
    * - DR-06
      - ``q_ready`` was taken from the grant vector through a priority chain of about 16 gates, about 750 ps at SS,
        against a budget of (888.8 - 400 - 25) / 1.05 = 442 ps. No port budget allowed for OCV.
@@ -77,28 +81,27 @@ exist yet is marked as planned.
      - ``q_ready`` comes from registered state only. The arbiter is parallel, and the grant and the issue crossbar
        sit in separate cycles. Every budget includes 5% OCV (query 442 ps, memory port 366 ps, result 485 ps,
        internal stage about 725 ps).
-     - planned: runs/ record of placed timing at SS of the ``q_ready`` path and the grant stage
+     - planned: run record of placed timing at SS of the ``q_ready`` path and the grant stage
    * - DR-07
      - A ray with a negative x direction in an empty root cell was sent to x = 0x4000, which is still inside the
        cell. The next query gave a skip of 0, and the ray made no progress.
      - medium
      - The exit boundary is the first position outside the cell, one below its low edge for a negative direction
        and one above its high edge for a positive one. The product is rounded up.
-     - property check of the Python reference model (advancing by ``r_skip`` leaves the cell), planned: bench run
-       faces
+     - property check of the Python reference model (advancing by ``r_skip`` leaves the cell), bench run faces
    * - DR-08
      - Leaf nodes (5,5,5) and (5,5,6) fell in one bank, because the bank bits ignored z. A group of lanes across a z
        boundary needed two cycles.
      - medium
      - The bank is {x ^ z, y ^ z} of the level's lowest coordinate bits, so every face neighbour lies in another
        bank.
-     - planned: bench run conflicts (z-adjacent nodes in one beat, granted in one cycle)
+     - bench run conflicts (face neighbours in z, x and y in one beat, granted in one cycle)
    * - DR-09
      - Two rays missing alternately on two nodes of one direct-mapped row evicted each other's fills without end.
      - medium
      - Each leaf row has a fresh bit, set by a fill and cleared by the first hit. A fill aimed at a fresh row of
        another node waits in the fill buffer for a bounded time (see DR-13).
-     - lookup pipeline model (progress with two nodes in one row), planned: bench run thrash
+     - lookup pipeline model (progress with two nodes in one row), bench run thrash
    * - DR-10
      - A level-1 column of four stacked banks was 92.4 um tall with its halos, more than the 86 um row. The touch
        group's 4 um channel left no rows between its 2 um halos for the decoders and 840 pins.
@@ -112,36 +115,126 @@ exist yet is marked as planned.
        ASAP7 has no flop with a synchronous reset. That is 4,000 to 8,000 cells and about 40 ps on every stage.
      - medium
      - Only control state is reset. Datapath registers are not.
-     - planned: four-state Icarus simulation (no control output unknown after reset), cell count in the runs/ record
-       of the trial synthesis
+     - run record of the trial synthesis (58,999 cells and 12,327 flops at K = 4), planned: four-state Icarus
+       simulation (no control output unknown after reset)
    * - DR-12
      - An axis-parallel ray has no finite reciprocal direction. Sending 0 made the skip 0, and the ray stalled in an
        empty root cell. Sending 0x7FFF made the skip 128 times too short.
      - medium
      - A reciprocal direction of 0 is reserved for a parallel axis, which is left out of the skip minimum. The binary
        points are fixed at 16.0 for the position, s7.8 for the reciprocal direction and 16.0 for the skip.
-     - planned: bench run faces (rays parallel to one, two and three axes)
+     - bench run faces (rays parallel to one, two and three axes)
    * - DR-13
      - A fill waiting on a fresh row dropped ``q_ready`` after four cycles. That blocked the lookup that would clear
        the fresh bit, and with the age counted in lookups the block hung.
      - high
      - Only a fill that may write and lacks only a free bank counts the four-cycle wait. A wait on a fresh row is
        counted in clock cycles (64) and never drops ``q_ready``.
-     - lookup pipeline model, planned: bench run thrash
+     - lookup pipeline model, bench run thrash
    * - DR-14
      - Lanes that lost bank arbitration could be retried without bound, because the lower lanes always won.
      - medium
      - A live priority pointer moves to the first expired lane. A lane that is active in consecutive beats expires in
        at most seven of them in a row.
-     - Python arbiter model, planned: bench run conflicts (a persistent conflict of three lanes)
+     - Python arbiter model, bench run conflicts (a persistent conflict of three lanes)
    * - DR-15
      - With no minimum reset length, a reset of one cycle left the fabric with five credits for four slots.
      - high
      - ``rst_n`` must stay low for at least 8 cycles. A transfer in a cycle in which ``rst_n`` is low is void.
-     - planned: bench run reset_random
+     - bench run reset_random
    * - DR-16
      - Grants by leaf row let two nodes of one row (different tags) be granted together. Two touched bits were then
        due in one touch bank in one cycle, and the touch condition was undefined.
      - medium
      - Grants compare the full 15-bit leaf node ID. Only leaf hits (levels 0 and 1) set the touched bit.
-     - planned: bench run alias
+     - bench run alias
+   * - DR-17
+     - A fill arrived and waited in the fill buffer, held by a fresh row or a busy bank. A leaf invalidate then
+       marked its entry stale and cleared the row. Only fills that held a bank were killed, so the waiting fill was
+       later given a bank and written, and a beat accepted after the packet hit the word from before it.
+     - high
+     - A fill whose entry is stale is dropped at any time before it is written, including when it would be given a
+       bank. Its entry and its slot are freed and its credit is returned (interface specification, section 7.4).
+     - fill protocol model and lookup pipeline model, bench run invalidate (fills held behind a fresh word or a busy
+       bank and released from -4 to +4 cycles around the packet)
+   * - DR-18
+     - A fill was given a leaf bank in the cycle in which the invalidate cleared the valid bits. The kill covered
+       only the fills that held a bank before that cycle, so the fill was written after the clear and a later beat
+       hit the old word.
+     - high
+     - The invalidate marks every pending entry stale in the cycle after it executes and clears the valid and fresh
+       bits one cycle later, in its leaf access cycle. Every fill of a stale entry is dropped, and the clear
+       overrides the write of one that already holds a bank (interface specification, sections 6 and 11).
+     - lookup pipeline model, bench run invalidate (fills arriving and held fills released at every offset from -4
+       to +4 cycles around the packet)
+   * - DR-19
+     - Two fills of different nodes of one row were given leaf banks in consecutive cycles. The second passed the
+       fresh check before the first had set the fresh bit, and replaced the first word one cycle after its write,
+       before any lookup had seen it.
+     - medium
+     - No fill is given a leaf bank while another fill of the same row holds one and is not yet written (interface
+       specification, section 7.5).
+     - lookup pipeline model, bench run thrash (two fills of one row arriving one to three cycles apart)
+   * - DR-20
+     - A fill had waited most of its 64 cycles on the fresh bit of an older word of its row. Another fill then wrote
+       the row, and the waiting fill's count ran out and it wrote at once over the new word, which no lookup had
+       seen.
+     - medium
+     - The fresh wait counts from the later of the fill's arrival and the last fill write to its row, so every
+       write to the row restarts it (interface specification, section 7.5).
+     - lookup pipeline model, bench run thrash (three fills of one row, the third held behind the second word)
+   * - DR-21
+     - A lookup hit read the old word of a row, and a fill wrote a new word there before the hit cleared the fresh
+       bit. The hit then cleared the new word's bit, and a waiting fill of another node replaced the new word unseen.
+     - medium
+     - A hit clears the fresh bit only if no fill has written its row since the hit's leaf access (interface
+       specification, section 7.5).
+     - lookup pipeline model, bench run thrash (hits streamed on one node while another node of the row is written)
+   * - DR-22
+     - The fabric left reset later than the block. The four credit pulses that follow the touch sweep reached a
+       fabric still in reset and were lost. With all four lost no fill could return, and every leaf miss retried
+       without end.
+     - high
+     - The fabric must count ``m_fill_credit`` pulses from the 128th cycle after ``rst_n`` rises at the latest,
+       which is before the first pulse can come (interface specification, section 10).
+     - fill protocol model, fabric model in every bench run (a credit pulse before the 128th cycle after ``rst_n``
+       rises fails), bench runs reset_mid and reset_random
+
+3. Faults found after the review
+================================
+
+The faults below were found in the RTL by the first runs at K = 4, not in the plan. They are listed with the same
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - RF-01
+     - At K = 4 the pending limit (W + 1) x K - 8 is 4, below the eight lanes of one beat. ``q_ready`` had no term
+       for a captured beat that passed the limit alone. A smoke run accepted 60 full beats in 89 cycles, 5.39 lane
+       steps a cycle against K = 4, and lanes expired.
+     - high
+     - A registered flag, set when a beat with more than four active lanes is captured, drops ``q_ready``. The
+       same run then accepted 60 beats in 119 cycles (4.03 lane steps a cycle) with no expiry.
+     - bench run workload (4.000 lane steps a cycle, no retry), ``q_ready`` check against the pending lane count in
+       every bench run
+   * - RF-02
+     - At K = 4, after a grant cycle with conflicts, the older beat still had seven lanes pending and ``q_ready``
+       was high. The only term on that beat weighed it against the lanes of the captured beat.
+     - medium
+     - A term on the older beat alone drops ``q_ready`` while more than four of its lanes are pending.
+     - ``q_ready`` check against the pending lane count in every bench run, bench run conflicts
+   * - RF-03
+     - In test mode the reset synchroniser is bypassed, and ``q_ready`` carried a term of the internal reset. It
+       therefore followed ``rst_n`` within a cycle instead of changing at a clock edge.
+     - medium
+     - ``q_ready`` is decoded from registers only. Reset sets the sweep flag at the next edge, and the flag holds
+       ``q_ready`` low.
+     - bench run reset_random (its last reset in test mode), check in every bench run that outputs change only at
+       clock edges

@@ -9,9 +9,9 @@ Banderole-SVW implementation plan
 1. Design
 =========
 
-Banderole-SVW is a flat ASAP7 block of about 51,000 standard cells and twelve SRAM macros, clocked at 1.125 GHz.
+Banderole-SVW is a flat ASAP7 block of about 59,000 standard cells and twelve SRAM macros, clocked at 1.125 GHz.
 Each beat on the west edge carries up to eight lane steps from the ray-march sequencer. The block resolves up to
-K = 6 lane steps a cycle against the root masks, the level-1 table and the leaf cache, and returns every beat whole on
+K = 4 lane steps a cycle against the root masks, the level-1 table and the leaf cache, and returns every beat whole on
 the east edge a fixed L = 12 cycles after acceptance. Leaf fills and touch rows use the memory port on the north edge.
 Ports, encodings and ordering are defined in the Banderole-SVW interface specification, which takes precedence over
 this plan where the two differ.
@@ -63,15 +63,20 @@ registers, the bank output registers and the issue-window payload. Control flops
 
 A beat is captured into the issue window at its accepting edge. The window holds up to two beats besides the one being
 captured, and each beat's lanes can be granted in the W = 2 cycles that follow. ``q_ready`` is formed by a few gates
-from registered state, and never from the grant vector or an input. It is high in a cycle when the pending lane count
-P, taken after the grants of the edge that began the cycle and including a beat accepted at that edge, satisfies P <=
-(W + 1) x K - 8 = 10 and the window has room. Full conflict-free beats of eight lanes are then accepted three in every
-four cycles, which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low in reset, during the touch
-sweep and a drain, and while a fill that may write has waited four cycles for a leaf bank (Banderole-SVW interface
-specification, section 4.1).
+from registered state, and never from the grant vector, the reset or an input. It is high in a cycle when the pending
+lane count P, taken after the grants of the edge that began the cycle and including a beat accepted at that edge,
+satisfies P <= (W + 1) x K - 8 = 4. Full conflict-free beats of eight lanes are then accepted one in every two cycles,
+which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low from the first edge of a reset
+until the touch sweep ends, during a drain, and while a fill that may write has waited four cycles for a leaf bank
+(Banderole-SVW interface specification, section 4.1).
 
-K is set by trial synthesis, and 4 to 8 is accepted. W follows from K so that full conflict-free beats sustain K. The
-values are given in the table below.
+At K = 4 the limit is below the eight lanes of one beat, so a single beat can pass it alone. Two registered terms
+cover this: one for a beat captured with more than four active lanes, and one for the older beat when more than four
+of its lanes are still pending after a grant cycle with conflicts.
+
+Trial synthesis set K = 4, within the accepted 4 to 8, so W = 2 and L = 12 (Run record: trial synthesis and choice of
+K, section 3). W follows from K so that full conflict-free beats sustain K. The values for every accepted K are given
+in the table below.
 
 ======  ======  ==================
 K       W       L = W + 10
@@ -90,7 +95,7 @@ them. Such a stage changes L, which the sequencer schedules on, so it is a chang
 --------------
 
 Cycles are counted from the accepting edge (edge 0), and edge e ends cycle e. A lane is granted in cycle g, where g is
-1 or 2. The work of each cycle and the register loaded at its end are given below for K = 6 and W = 2.
+1 or 2. The work of each cycle and the register loaded at its end are given below for K = 4 and W = 2.
 
 ==========  ====================  ======================================================  ========================
 Cycle       Units                 Work                                                    Register at the end
@@ -100,7 +105,8 @@ Cycle       Units                 Work                                          
 g           ``svw_query``         grant, expiry, execution of a configuration beat        grant register
 g+1         ``svw_query``,        issue crossbar onto K slots, bank rows and enables,     macro input and slot
             ``svw_root``,         root bit, choice of a waiting fill for a leaf bank      registers
-            ``svw_fill``          that the group leaves free
+            ``svw_fill``          that the group leaves free, stale marking by an
+                                  invalidate
 g+2         ``svw_l1``,           macro access, leaf valid and fresh flops read, fill     macros, valid and fresh
             ``svw_leaf``          write and invalidate clear (the clear wins)             flops
 g+3         ``svw_l1``,           macro clock-to-output and the wire to the channels      bank output registers
@@ -120,9 +126,18 @@ g+9         ``svw_skip``,         ceiling, minimum of three, saturation         
 ==========  ====================  ======================================================  ========================
 
 Lanes granted in cycle 1 wait one cycle in their beat's alignment entry and join the lanes of cycle 2 in the result
-register at edge 11. Expired lanes make no bank access and are filled in as retries by ``svw_result``. A
-configuration write takes effect at the stage that reads the same table (root masks at edge g+1, level-1 words and the
-invalidate at edge g+2), which gives the ordering of the interface specification, section 6.
+register at edge 11. Expired lanes make no bank access and are filled in as retries by ``svw_result``.
+
+A configuration packet executes in cycle g, the first cycle in which no older beat has a pending lane or a packet
+still to execute. No lane is granted in that cycle, and no lane of a later beat before it. A write takes effect at the
+stage that reads the same table (root masks at edge g+1, level-1 words at edge g+2), which gives the ordering of the
+interface specification, section 6. A leaf invalidate marks the pending-fill entries stale in cycle g+1 and clears the
+valid and fresh flops in cycle g+2.
+
+A fill is given a leaf bank in cycle g+1 of the group that leaves the bank free, and is written in cycle g+2. No fill
+is given a bank while another fill of the same row holds one and is not yet written. The fresh clear of a hit at g+6
+is dropped when a fill has written the row since the hit's access at g+2, and every fill write restarts the fresh
+wait of the fills held on that row (Banderole-SVW interface specification, section 7.5).
 
 3. Memories
 ===========
@@ -191,13 +206,17 @@ reset is used because ASAP7 has no scan flop with an asynchronous reset.
 Only control state is reset: the root masks, the leaf valid and fresh bits, the issue window, the pipeline valid bits,
 the pending-fill table, the fill buffer, the request queue, the credit count, the drain state and the priority
 pointer. Datapath registers and the SRAM contents are not reset, because a reset gate in front of each of about
-13,000 flops would add thousands of cells and a gate delay to every stage. A reset drops every beat, fill, request and
+12,300 flops would add thousands of cells and a gate delay to every stage. A reset drops every beat, fill, request and
 drain in progress, and no beat accepted before it returns a result after it. While ``rst_n`` is low the fill fabric
 resets its own end of the memory port, as the Banderole-SVW interface specification, section 10, requires.
 
 After the synchroniser releases, ``svw_touch`` clears the four touch banks in 128 cycles. ``q_ready`` rises when that
-sweep ends, and four ``m_fill_credit`` pulses follow. In test mode (``test_mode`` high) the synchroniser is bypassed
-so that ``rst_n`` resets the control state directly.
+sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count credit pulses from the 128th cycle after
+``rst_n`` rises at the latest, or the first pulses are lost (Banderole-SVW interface specification, section 10).
+
+In test mode (``test_mode`` high) the synchroniser is bypassed so that ``rst_n`` resets the control state directly.
+``q_ready`` therefore has no reset term. Reset sets the sweep flag at the next edge and the flag holds ``q_ready``
+low, so ``rst_n`` never reaches ``q_ready`` between clock edges.
 
 5.2 Minimum length
 ------------------
@@ -226,8 +245,8 @@ Every flop is a scan flop (SDFH). Synthesis keeps DFFHQx4 out, because it has no
 DFFHQN, and the flops are swapped for SDFH after the floorplan. The chains are stitched after global placement in the
 order of the flops' locations.
 
-There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flop. With about 13,000 flops a
-chain is about 1,625 flops long, which takes 16.3 us to load at 100 MHz. SDFH has only an inverted output, so every
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flop. With about 12,330 flops a
+chain is about 1,542 flops long, which takes 15.4 us to load at 100 MHz. SDFH has only an inverted output, so every
 chain inverts at each flop, and the pattern at ``scan_out[i]`` is the inverse of the one at ``scan_in[i]`` when the
 chain length is odd. No chain ends on the first stage of the reset synchroniser.
 
@@ -240,30 +259,34 @@ is tied low until the chains are stitched.
 7.1 Outline
 -----------
 
-The outline is derived from the areas below and is set at RTL freeze from the first synthesis. Taps are counted with
-the standard cells.
+The outline is derived from the areas below and is set at RTL freeze. The standard-cell area is that of the K = 4
+netlist after global placement, with its scan flops, port buffers, repair buffers and tap cells, which is also the
+area that the floorplan check holds to the target utilization. The core lies 1.08 um inside the die on every side.
 
-=========================================  ===============  ===============
-Item                                       Base outline     Strip revision
-=========================================  ===============  ===============
-macro area (um2)                           8,186            8,186
-standard-cell area after tree and repair   about 8,700      about 8,700
-total (um2)                                16,886           16,886
-target utilization                         49%              55%
-core area (um2)                            34,460           30,700
-core (um)                                  190 x 180        190 x 161
-utilization at that core                   49.4%            55.2%
-width to height                            1.06             1.18
-=========================================  ===============  ===============
+=========================================  ==================  ==================
+Item                                       Base outline        Strip revision
+=========================================  ==================  ==================
+macro area (um2)                           8,186               8,186
+standard cells and taps (um2)              about 10,920        about 10,920
+total (um2)                                19,110              19,110
+target utilization                         49%                 55%
+core area needed (um2)                     39,000              34,750
+die (um)                                   205.20 x 194.40     205.20 x 173.34
+core (um)                                  203.04 x 192.24     203.04 x 171.18
+utilization at that core                   49.0%               55.0%
+width to height                            1.06                1.18
+=========================================  ==================  ==================
 
-The base core is the near-square rectangle, no more than 1.1 times as wide as it is tall. The strip revision keeps the
-width and moves the north edge south by 19 um.
+The first derivation assumed about 8,700 um2 of standard cells and gave an outline of 190 x 180 um. The K = 4 netlist
+placed at 57.2% there, because scan flops, port buffers and repair add about 2,400 um2 to the 8,481 um2 of the
+trial synthesis, so the outline was enlarged to the figures above. The base die is the near-square rectangle, no more
+than 1.1 times as wide as it is tall. The strip revision keeps the width and moves the north edge south by 21.06 um.
 
 7.2 Macro row
 -------------
 
-The macros form one row along the north edge, with the tops of the leaf macros 4 um below the edge. The groups from
-west to east are listed below.
+The macros form one row along the north edge, with the tops of all macros 4 um below the die edge (2.92 um below the
+core edge). The groups from west to east are listed below.
 
 ========  ===============================  ==============  ===========================================
 Group     Macros                           Size (um)       Arrangement
@@ -274,41 +297,44 @@ leaf B    leaf banks 2 and 3               45.4 x 84.0     bank 2 MY, bank 3 R0,
 touch     four ``fakeregfile_128x64``      28.7 x 69.2     two columns of two banks, 12 um channel
 ========  ===============================  ==============  ===========================================
 
-With 4 um between groups the row is 43.4 + 45.4 + 45.4 + 28.7 + 3 x 4 = 175 um wide, which leaves about 7.5 um at
-each end of the 190 um core. Macros are placed R0 or MY only, so that the column west of each channel is mirrored and
-every macro's M4 pins face the channel. Each macro has a 2 um halo. The 10 um channel therefore keeps 6 um of rows and
-the 12 um channels keep 8 um. The 4 um gaps between groups face only the backs of macros and hold no rows.
+With 4 um between groups the row is 43.4 + 45.4 + 45.4 + 28.7 + 3 x 4 = 175 um wide, and 175.5 um once every
+channel is rounded to whole sites. It starts at the west core edge, so the only row segment beside it is at the east
+end, 25.5 um of rows beyond the halo, which holds a strap pair of the grid and its own taps. Macros are placed R0 or
+MY only, so that the column west of each channel is mirrored and every macro's M4 pins face the channel. Each macro
+has a 2 um halo. The 10 um channel therefore keeps 6 um of rows and the 12 um channels keep 8 um. The 4 um gaps
+between groups face only the backs of macros and hold no rows.
 
-The channels hold the bank output registers, the fill write data and the touch write decoders. Every channel row
-ends in a tap cell at both ends, because ASAP7's end cap is its tap cell, so every cell there lies within 30 um of a
-tap.
+The channels hold the bank output registers, the fill write data, the touch write decoders and the memory-port
+registers under the north pins. Every channel row ends in a tap cell at both ends, because ASAP7's end cap is its tap
+cell, so every cell there lies within 30 um of a tap.
 
 7.3 Logic placement
 -------------------
 
 The lane datapath runs below the macro row, from the query logic at the west edge to the result registers at the east
 edge, in the order of the lanes. The leaf words come down from the channels of leaf pairs A and B to the lane units,
-and the child bits from the level-1 channel. The memory-port registers sit in the 4 um band above the macros, under
-the north pins, where the halo leaves 2 um (seven rows). Below the row and its halo the lane band is about 90 um tall
-in the base outline and 71 um in the strip revision.
+and the child bits from the level-1 channel. Above the macro row the halo leaves three rows (0.81 um) under the north
+pins. Below the row and its halo the lane band is about 103 um tall in the base outline and 82 um in the strip
+revision.
 
 7.4 Pins
 --------
 
-The pins are placed by edge as given below. Heights are measured from the south edge of the core.
+The pins are placed by edge as given below. Heights and x positions are measured from the south-west corner of the
+die.
 
 =====  ===================  =====  =====  ==================================================================
 Edge   Ports                Pins   Layer  Band
 =====  ===================  =====  =====  ==================================================================
-west   ``q_*``              803    M4     below 108 um, ordered by lane
-east   ``r_*``              425    M4     lower 80 um, ordered by lane
-north  ``m_*``              219    M5     middle 110 um of the edge (x from 40 to 150 um)
-south  clock, reset, test   20     M5     middle of the edge
+west   ``q_*``              803    M4     3.1 to 120.1 um, ordered by lane
+east   ``r_*``              425    M4     2.1 to 80 um, ordered by lane
+north  ``m_*``              219    M5     middle 110 um of the edge (x from 47.6 to 157.6 um)
+south  clock, reset, test   20     M5     middle 40 um of the edge (x from 82.6 to 122.6 um)
 =====  ===================  =====  =====  ==================================================================
 
-The total is 1,467 pins. Every west and east pin lies below 0.85 of the base height (153 um), so it also lies inside
-the strip outline. The query pins also stay below the level-1 group in both outlines, whose lower halo edge is at
-128.8 um in the base and 109.8 um in the strip. The densest band is the west edge, with 2.7 M4 tracks a pin.
+The total is 1,467 pins. Every west and east pin lies below 0.85 of the base height (165.2 um), so it also lies inside
+the strip outline. The query pins also stay 2 um below the level-1 group in both outlines, whose lower halo edge is
+at 143.2 um in the base and 122.1 um in the strip. The densest band is the west edge, with 3.0 M4 tracks a pin.
 
 In the strip revision the west, east and south pins keep their layer and position. The north pins keep their layer,
 order and x position on the new edge, and the macro row moves south with the edge. The pin comparison between the two
@@ -377,27 +403,37 @@ repair needs it, up to the specification's 28% of the cells.
 10. Cell budget
 ===============
 
-The cell estimate at K = 6, before the clock tree and repair, is given below by unit. The last row takes the figures
-of the trial synthesis once it has run.
+The first estimate of this plan was about 51,000 cells at K = 6, before the clock tree and repair. Trial synthesis
+mapped the full RTL with Yosys and abc onto the ASAP7 LVT cells of the slow corner, before scan, clock tree and
+repair, and gave 76,813 cells at K = 6 and 58,999 at K = 4, with 12,327 flops and 8,481 um2 at K = 4 (Run record:
+trial synthesis and choice of K). K = 4 is the accepted value nearest the planned size.
 
-==================================================  =================================================  ===========
-Unit                                                Modules                                            Cells
-==================================================  =================================================  ===========
-query unit with its three-beat window               ``svw_query``                                      7,500
-root masks                                          ``svw_root``                                       3,000
-bank interface with the leaf valid and fresh flops  ``svw_l1``, ``svw_leaf``                           5,500
-lane pipeline registers                             ``svw_lane``, ``svw_skip``                         6,000
-select and rank                                     ``svw_lane``                                       7,800
-skip units                                          ``svw_skip``                                       15,600
-result alignment and register                       ``svw_result``                                     2,500
-fill and memory port                                ``svw_fill``, ``svw_mport``                        2,500
-touch, configuration and reset                      ``svw_touch``, ``svw_config``, ``svw_reset_sync``  800
-total, planned                                      all                                                51,200
-total, trial synthesis at K = 6                     all                                                not yet run
-==================================================  =================================================  ===========
+The cells of each unit at K = 4 are given below. They come from the same mapping with the unit hierarchy kept, which
+gives 60,707 cells in all, 1,708 more than the flat netlist, since no logic is merged or removed across unit
+boundaries there.
 
-The flop count is about 13,000. The standard-cell area is about 8,700 um2 after the tree and repair. The
-specification's ceiling is 100,000 cells. Trial synthesis sets K within 4 to 8.
+=========================  ======  ========
+Module                     Copies  Cells
+=========================  ======  ========
+``svw_skip``               4       16,205
+``svw_leaf``               1       11,433
+``svw_query``              1       11,110
+``svw_lane``               4       5,150
+``svw_result``             1       3,898
+``svw_root``               1       3,666
+``svw_fill``               1       3,621
+``svw`` (slot pipeline)    1       2,156
+``svw_l1``                 1       1,722
+``svw_touch``              1       1,123
+``svw_config``             1       304
+``svw_mport``              1       196
+``svw_clock_gate``         118     118
+``svw_reset_sync``         1       5
+total, hierarchy kept                60,707
+total, flat netlist                  58,999
+=========================  ======  ========
+
+A skip unit takes about 4,050 cells and a lane unit about 1,290. The specification's ceiling is 100,000 cells.
 
 11. Targets
 ===========
@@ -422,7 +458,7 @@ routing layers                               signal M1 to M7, supply M8   sign-o
                                              and M9
 static IR drop                               3% of each supply            sign-off ir
 outline, macro orientation, pin edges        sections 7.1 to 7.4          CI floorplan check
-throughput                                   K = 6 lane steps a cycle     bench workload run, goal ``bench_steps_per_cycle``
+throughput                                   K = 4 lane steps a cycle     bench workload run, goal ``bench_steps_per_cycle``
 latency                                      at most 14 cycles, fixed     latency assertion in every bench run, goal
                                                                           ``bench_latency_cycles``
 control outputs known after reset            no unknown                   four-state Icarus simulation
@@ -432,3 +468,6 @@ testbench, coverage, mutants                 the sign-off bars            sign-o
 DRC and LVS                                  no error beyond a stock      sign-off drc and lvs
                                              block's
 ===========================================  ===========================  ==================================================
+
+The locked goal ``bench_steps_per_cycle`` still holds the 6.0 lane steps a cycle planned for K = 6, so it fails at
+K = 4 and stays open until the limits follow K.
