@@ -60,6 +60,9 @@ module svw_fabric
   logic [83:0] stalled_fields;
   int          next_touch_row;
   int          drains_done;
+  bit          reset_released;
+  int          count_from;
+  int          lost_credits;
 
   // fill driven for the coming edge
   bit          drive_fill;
@@ -112,6 +115,7 @@ module svw_fabric
     out_of_order_fills    = 0;
     last_fill_order       = -1;
     drains_done           = 0;
+    lost_credits          = 0;
     for (int node = 0; node < NODES; node++) begin
       hold_until[node]     = 0;
       override_epoch[node] = -1;
@@ -193,6 +197,8 @@ module svw_fabric
     next_touch_row = 0;
     drive_fill     = 1'b0;
     drive_tag      = 0;
+    reset_released = 1'b0;
+    count_from     = 0;
     for (int tag = 0; tag < PENDING_FILLS; tag++) begin
       pending_valid[tag] = 1'b0;
       pending_node[tag]  = 0;
@@ -283,6 +289,13 @@ module svw_fabric
       return;
     end
 
+    // The fabric starts to count credits as late as it may, in the 128th
+    // cycle after rst_n rises, so an earlier pulse is lost.
+    if (!reset_released) begin
+      reset_released = 1'b1;
+      count_from     = edge_now + SWEEP_CYCLES;
+    end
+
     // fill word
     if (drive_fill) begin
       if (credits <= 0)
@@ -305,7 +318,11 @@ module svw_fabric
     end
 
     // credit return
-    if (m_fill_credit) begin
+    if (m_fill_credit && edge_now < count_from) begin
+      lost_credits = lost_credits + 1;
+      fail(PORT_CREDIT, $sformatf("credit pulse at edge %0d, %0d cycles after rst_n rose, before the fabric counts",
+                                  edge_now, edge_now - count_from + SWEEP_CYCLES));
+    end else if (m_fill_credit) begin
       credits       = credits + 1;
       credit_pulses = credit_pulses + 1;
       credit_taken  = 1'b1;

@@ -157,6 +157,8 @@ module svw_tb;
   int           measured_lanes;
   int           watch_node;
   int           watch_fill_edge;
+  int           arrival_edge [0:NODES-1];
+  int           arrival_first [0:NODES-1];
 
   // ==========================================================================
   // Clock
@@ -385,6 +387,81 @@ module svw_tb;
   endtask
 
   // ==========================================================================
+  // Single-node helpers
+  // ==========================================================================
+  localparam int HOLD_FOREVER = 32'h7fff_ffff;
+
+  function automatic int lookup(int node, int lane);
+    return send(put_step(empty_beat(), lane, step_in_node(node, 3)));
+  endfunction
+
+  function automatic int lookup_at(int node, int lane, int edge_number);
+    return send_at(put_step(empty_beat(), lane, step_in_node(node, 3)), edge_number);
+  endfunction
+
+  function automatic beat_t stream_beat(int node, int lanes);
+    beat_t beat;
+    beat = empty_beat();
+    for (int lane = 0; lane < lanes; lane++)
+      beat = put_step(beat, lane, step_in_node(node, 3));
+    return beat;
+  endfunction
+
+  // valid and fresh bits cleared, nothing in flight
+  task automatic clean_start();
+    send_invalidate();
+    wait_quiet();
+    wait_fabric_idle();
+  endtask
+
+  task automatic wait_request(int node);
+    int waited;
+    waited = 0;
+    while (!fabric.has_request_for(node) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200)
+      fail(TEST_CHECK, $sformatf("no fill request for node %h within 200 cycles", node));
+  endtask
+
+  task automatic wait_arrival(int node, int after_edge);
+    int waited;
+    waited = 0;
+    while (arrival_edge[node] < after_edge && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 300)
+      fail(TEST_CHECK, $sformatf("no fill of node %h after edge %0d", node, after_edge));
+  endtask
+
+  // lookups until one hits, and the number of attempts
+  task automatic hit_again(int node, int limit, output int attempts);
+    int id;
+    bit hit;
+    hit      = 1'b0;
+    attempts = 0;
+    while (!hit && attempts < limit) begin
+      id = lookup(node, random_range(0, 7));
+      wait_done(id);
+      hit = scoreboard.result_hit[id] != 0;
+      attempts++;
+      if (!hit)
+        cycles(4);
+    end
+    if (!hit)
+      fail(TEST_CHECK, $sformatf("node %h did not hit in %0d lookups", node, limit));
+  endtask
+
+  // result of one granted single-lane lookup: 1 hit, 0 miss, -1 expired
+  function automatic int lane_outcome(int id);
+    if (scoreboard.result_expired[id] != 0)
+      return -1;
+    return (scoreboard.result_hit[id] != 0) ? 1 : 0;
+  endfunction
+
+  // ==========================================================================
   // Reset
   // ==========================================================================
   // trigger 0 asserts at once, 1 in a cycle with a credit pulse, 2 in a cycle
@@ -561,6 +638,9 @@ module svw_tb;
     if (fabric.fill_request_taken)
       scoreboard.note_fill_request(edge_now, fabric.fill_request_node);
     if (fabric.fill_taken) begin
+      arrival_edge[fabric.fill_node] = edge_now;
+      if (arrival_first[fabric.fill_node] < 0)
+        arrival_first[fabric.fill_node] = edge_now;
       scoreboard.note_fill(edge_now, fabric.fill_node, fabric.fill_current);
       if (fabric.fill_node == watch_node && watch_fill_edge < 0)
         watch_fill_edge = edge_now;
@@ -621,8 +701,9 @@ module svw_tb;
              scoreboard.drains, scoreboard.touch_bits_seen, scoreboard.group_errors[CHECK_TOUCH]);
     $display("CHECK requests   fill requests %0d errors %0d",
              scoreboard.fill_requests, scoreboard.group_errors[CHECK_REQUEST] + fabric.group_errors[PORT_REQUEST]);
-    $display("CHECK fabric     fills %0d longest fill run %0d credit errors %0d touch row errors %0d",
-             fabric.fills_sent, fabric.fill_run_max, fabric.group_errors[PORT_CREDIT], fabric.group_errors[PORT_TOUCH]);
+    $display("CHECK fabric     fills %0d longest fill run %0d lost credits %0d credit errors %0d touch row errors %0d",
+             fabric.fills_sent, fabric.fill_run_max, fabric.lost_credits, fabric.group_errors[PORT_CREDIT],
+             fabric.group_errors[PORT_TOUCH]);
     $display("CHECK reset      resets %0d errors %0d", resets, group_errors[RESET_CHECK]);
     $display("CHECK outputs    errors %0d", group_errors[OUTPUT_CHECK]);
     $display("CHECK test       %s errors %0d", test_name, group_errors[TEST_CHECK]);
@@ -945,6 +1026,175 @@ module svw_tb;
     $display("fills: %0d cycles with fills ready and no credit", fabric.credit_starved_cycles - starved_before);
     if (fabric.credit_starved_cycles == starved_before)
       fail(TEST_CHECK, "the fill credits were never exhausted");
+
+    single_entry_case();
+    row_sweep(6);
+    row_sweep(7);
+  endtask
+
+  // ==========================================================================
+  // Test: one free pending-fill entry
+  // ==========================================================================
+  // Seven fills held at the fabric leave exactly one free entry, which a miss
+  // on every leaf bank must take.
+  task automatic single_entry_case();
+    int bank_nodes [0:3][0:15];
+    int used [0:3];
+    int level1;
+    int node;
+    int freed;
+    int id;
+    int waited;
+
+    edge_limit = edge_count + 6000;
+    level1 = node_level1_index(node_id(5, 4'b1000, 4'b0100, 4'b1100));
+    write_level1(level1, '1);
+    write_root(5, root_shadow[5] | (64'd1 << (level1 & 63)));
+    for (int b = 0; b < 4; b++)
+      used[b] = 0;
+    for (int child = 0; child < 64; child++) begin
+      node = node_id(5, 4'b1000 | (child >> 4), 4'b0100 | ((child >> 2) & 3), 4'b1100 | (child & 3));
+      bank_nodes[node_bank(15'(node))][used[node_bank(15'(node))]] = node;
+      used[node_bank(15'(node))]++;
+    end
+    fabric.delay_min = 1;
+    fabric.delay_max = 2;
+    clean_start();
+
+    // every entry taken, two nodes of each bank
+    for (int k = 0; k < PENDING_FILLS; k++) begin
+      node = bank_nodes[k % 4][k / 4];
+      fabric.hold_until[node] = HOLD_FOREVER;
+      id = lookup(node, k);
+    end
+    for (int b = 0; b < 4; b++)
+      used[b] = 2;
+    wait_quiet();
+    if (fabric.outstanding() != PENDING_FILLS)
+      fail(TEST_CHECK, $sformatf("%0d fill requests for %0d missed nodes", fabric.outstanding(), PENDING_FILLS));
+
+    for (int entry = 0; entry < PENDING_FILLS; entry++) begin
+      for (int b = 0; b < 4; b++) begin
+        freed = fabric.pending_node[entry];
+        fabric.hold_until[freed] = edge_count + 2;
+        wait_arrival(freed, edge_count);
+        cycles(6);
+        node = bank_nodes[b][used[b]];
+        used[b]++;
+        fabric.hold_until[node] = HOLD_FOREVER;
+        id = lookup(node, random_range(0, 7));
+        waited = 0;
+        while (!fabric.has_request_for(node) && waited < 40) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!fabric.has_request_for(node))
+          fail(TEST_CHECK, $sformatf("miss of node %h in leaf bank %0d with only entry %0d free sent no fill request",
+                                     node, b, entry));
+        else if (!fabric.pending_valid[entry] || fabric.pending_node[entry] != node)
+          fail(TEST_CHECK, $sformatf("miss of node %h with only entry %0d free took another tag", node, entry));
+        wait_done(id);
+      end
+    end
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < used[b]; k++)
+        fabric.hold_until[bank_nodes[b][k]] = 0;
+    wait_quiet();
+    wait_fabric_idle();
+  endtask
+
+  // ==========================================================================
+  // Test: prompt fill write in every leaf row
+  // ==========================================================================
+  // One node of every leaf row is missed, filled and looked up again 30
+  // cycles later. No fresh bit holds these fills (the rows are empty, or their
+  // word was hit), so each must be written within a few cycles of arrival.
+  localparam int SWEEP_STRIDE = 16;
+  localparam int SWEEP_PROBE  = 30;
+  localparam int SWEEP_SETTLE = 14;
+
+  task automatic row_sweep(int volume);
+    int    batch_node [0:255][0:3];
+    int    found [0:3];
+    int    probe_id [0:255];
+    int    level1;
+    int    node;
+    int    start;
+    int    checked;
+    int    unchecked;
+    int    failures;
+    int    outcome;
+    int    id;
+    beat_t beat;
+
+    edge_limit = edge_count + 8 * SWEEP_STRIDE * 256;
+    fabric.delay_min = 1;
+    fabric.delay_max = 2;
+    if (volume == 6)
+      clean_start();
+
+    // the 16 level-1 nodes with x[15] and y[15] clear hold every leaf row
+    for (int region = 0; region < 16; region++) begin
+      level1 = {3'(volume), 1'b0, region[3], 1'b0, region[2], region[1:0]};
+      write_level1(level1, '1);
+      for (int b = 0; b < 4; b++)
+        found[b] = 0;
+      for (int child = 0; child < 64; child++) begin
+        node = {3'(volume), 1'b0, region[3], 2'(child >> 4), 1'b0, region[2], 2'(child >> 2), region[1:0], 2'(child)};
+        batch_node[region * 16 + found[node_bank(15'(node))]][node_bank(15'(node))] = node;
+        found[node_bank(15'(node))]++;
+        arrival_first[node] = -1;
+      end
+    end
+    for (int region = 0; region < 16; region++)
+      root_shadow[volume][{1'b0, region[3], 1'b0, region[2], region[1:0]}] = 1'b1;
+    write_root(volume, root_shadow[volume]);
+    wait_quiet();
+
+    // miss of each batch, and its probe SWEEP_PROBE cycles later
+    start = edge_count + 8;
+    for (int k = 0; k <= 256; k++) begin
+      if (k < 256) begin
+        beat = empty_beat();
+        for (int b = 0; b < 4; b++)
+          beat = put_step(beat, 2 * b + k % 2, step_in_node(batch_node[k][b], 3));
+        id = send_at(beat, start + k * SWEEP_STRIDE);
+      end
+      if (k > 0) begin
+        beat = empty_beat();
+        for (int b = 0; b < 4; b++)
+          beat = put_step(beat, 2 * b + 1 - k % 2, step_in_node(batch_node[k - 1][b], 3));
+        probe_id[k - 1] = send_at(beat, start + (k - 1) * SWEEP_STRIDE + SWEEP_PROBE);
+      end
+    end
+    wait_quiet();
+
+    checked   = 0;
+    unchecked = 0;
+    failures  = 0;
+    for (int k = 0; k < 256; k++)
+      for (int b = 0; b < 4; b++) begin
+        node = batch_node[k][b];
+        if (arrival_first[node] < 0
+            || arrival_first[node] + SWEEP_SETTLE > scoreboard.accept_edge[probe_id[k]]
+            || scoreboard.result_expired[probe_id[k]] != 0) begin
+          unchecked++;
+          continue;
+        end
+        checked++;
+        outcome = scoreboard.result_hit[probe_id[k]][2 * b + 1 - (k + 1) % 2];
+        if (outcome == 0) begin
+          failures++;
+          if (failures <= 8)
+            fail(TEST_CHECK, $sformatf("node %h (bank %0d row %0d), filled at edge %0d with no fresh bit in its row, missed at edge %0d",
+                                       node, b, node_row(15'(node)), arrival_first[node], scoreboard.accept_edge[probe_id[k]]));
+        end
+      end
+    $display("fills: row sweep of volume %0d, %0d rows checked, %0d not reached in time, %0d missed",
+             volume, checked, unchecked, failures);
+    if (unchecked > 32)
+      fail(TEST_CHECK, $sformatf("row sweep left %0d of 1024 rows unchecked", unchecked));
+    wait_fabric_idle();
   endtask
 
   // ==========================================================================
@@ -979,11 +1229,11 @@ module svw_tb;
       covered[offset] = 1'b0;
     lag = 0;
 
-    for (int attempt = 0; attempt < 14; attempt++) begin
+    for (int attempt = 0; attempt < 16; attempt++) begin
       int offset;
       offset = -4 + (attempt % 9);
       if (attempt >= 9) begin
-        for (int candidate = -3; candidate <= 3; candidate++)
+        for (int candidate = -4; candidate <= 4; candidate++)
           if (!covered[candidate]) begin
             offset = candidate;
             break;
@@ -1048,9 +1298,111 @@ module svw_tb;
     $display("invalidate: fill edge minus invalidate edge covered: %0d%0d%0d%0d%0d%0d%0d%0d%0d (-4 to +4)",
              covered[-4], covered[-3], covered[-2], covered[-1], covered[0],
              covered[1], covered[2], covered[3], covered[4]);
-    for (int offset = -3; offset <= 3; offset++)
+    for (int offset = -4; offset <= 4; offset++)
       if (!covered[offset])
         fail(TEST_CHECK, $sformatf("no fill arrived %0d cycles from an invalidate", offset));
+
+    held_fill_sweep();
+  endtask
+
+  // ==========================================================================
+  // Test: fills held in the fill buffer across an invalidate
+  // ==========================================================================
+  // Mode 0 holds the fill behind the fresh word of another node of its row,
+  // mode 1 behind lookups that keep its leaf bank busy.
+  task automatic held_fill_sweep();
+    int    fresh_node;
+    int    held_node;
+    int    busy_node;
+    bit    covered [0:1][-8:8];
+    int    lag;
+    int    start;
+    int    marker;
+    int    invalidate_id;
+    int    offset;
+    int    seen;
+    int    id;
+    int    attempts;
+
+    edge_limit = edge_count + 12000;
+    fresh_node = node_of(2'd1, 8'h93, 5'b00110);
+    held_node  = node_of(2'd1, 8'h93, 5'b10101);
+    busy_node  = node_of(2'd1, 8'h2c, 5'b00110);
+    enable_node(fresh_node);
+    enable_node(held_node);
+    enable_node(busy_node);
+    fabric.delay_min = 1;
+    fabric.delay_max = 3;
+
+    for (int mode = 0; mode < 2; mode++) begin
+      lag = 0;
+      for (int k = -8; k <= 8; k++)
+        covered[mode][k] = 1'b0;
+      for (int attempt = 0; attempt < 18; attempt++) begin
+        offset = -4 + (attempt % 9);
+        if (attempt >= 9) begin
+          for (int candidate = -4; candidate <= 4; candidate++)
+            if (!covered[mode][candidate]) begin
+              offset = candidate;
+              break;
+            end
+        end
+        clean_start();
+        fabric.hold_until[held_node] = HOLD_FOREVER;
+
+        // request of the held node behind a fresh word or a busy bank
+        if (mode == 0) begin
+          marker = edge_count;
+          id = lookup(fresh_node, 2);
+          id = lookup(held_node, 5);
+          wait_request(held_node);
+          wait_arrival(fresh_node, marker);
+          wait_quiet();
+          start = edge_count + 8;
+          invalidate_id = send_at(config_beat(OP_INVALIDATE, random32(), 9'(random32())), start);
+        end else begin
+          hit_again(busy_node, 20, attempts);
+          id = lookup(held_node, 5);
+          wait_request(held_node);
+          wait_quiet();
+          start = edge_count + 14;
+          for (int k = -10; k <= 10; k++)
+            if (k == 0)
+              invalidate_id = send_at(config_beat(OP_INVALIDATE, random32(), 9'(random32())), start);
+            else
+              id = send_at(stream_beat(busy_node, 4), start + k);
+        end
+        marker = edge_count;
+        fabric.hold_until[held_node] = start + lag + offset;
+        wait_arrival(held_node, marker);
+        wait_quiet();
+        seen = arrival_edge[held_node] - scoreboard.accept_edge[invalidate_id];
+        lag  = scoreboard.accept_edge[invalidate_id] - start;
+        if (seen >= -8 && seen <= 8)
+          covered[mode][seen] = 1'b1;
+        fabric.hold_until[held_node] = 0;
+        cycles(8);
+
+        // the held fill was stale, so the first lookup after the packet misses
+        id = lookup(held_node, 6);
+        wait_done(id);
+        if (lane_outcome(id) > 0)
+          fail(TEST_CHECK, $sformatf("node %h hit after an invalidate, with its fill held (mode %0d) and arrived %0d cycles from the packet",
+                                     held_node, mode, seen));
+        else if (lane_outcome(id) < 0)
+          fail(TEST_CHECK, $sformatf("lookup of node %h after the invalidate was not granted", held_node));
+        hit_again(held_node, 20, attempts);
+      end
+      $display("invalidate: held fill (%s) minus invalidate edge covered: %0d%0d%0d%0d%0d%0d%0d%0d%0d (-4 to +4)",
+               (mode == 0) ? "fresh row" : "busy bank",
+               covered[mode][-4], covered[mode][-3], covered[mode][-2], covered[mode][-1], covered[mode][0],
+               covered[mode][1], covered[mode][2], covered[mode][3], covered[mode][4]);
+    end
+    for (int k = -4; k <= 4; k++)
+      if (!covered[0][k] && !covered[1][k])
+        fail(TEST_CHECK, $sformatf("no held fill arrived %0d cycles from an invalidate", k));
+    wait_quiet();
+    wait_fabric_idle();
   endtask
 
   // ==========================================================================
@@ -1476,6 +1828,223 @@ module svw_tb;
     if (ready_low_max > 100)
       fail(TEST_CHECK, $sformatf("q_ready stayed low for %0d cycles", ready_low_max));
     wait_fabric_idle();
+    fresh_cases();
+  endtask
+
+  // ==========================================================================
+  // Test: fresh-bit protection of a written word
+  // ==========================================================================
+  // Two fills of one leaf row on close cycles. The word written first must
+  // still be there at its first lookup inside the fresh window.
+  task automatic fill_pair_case(int bank, int row);
+    int pair [0:1];
+    int early;
+    int late;
+    int spacing;
+    int probe_delay;
+    int release_edge;
+    int id;
+    int attempts;
+
+    pair[0] = node_of(2'(bank), 8'(row), 5'b01001);
+    pair[1] = node_of(2'(bank), 8'(row), 5'b11010);
+    enable_node(pair[0]);
+    enable_node(pair[1]);
+    for (int variant = 0; variant < 4; variant++) begin
+      early       = pair[variant % 2];
+      late        = pair[1 - variant % 2];
+      spacing     = (variant < 2) ? 1 : variant;
+      probe_delay = 12 + 12 * variant + 2 * bank;
+      clean_start();
+      fabric.hold_until[early] = HOLD_FOREVER;
+      fabric.hold_until[late]  = HOLD_FOREVER;
+      id = lookup(early, 1);
+      id = lookup(late, 6);
+      wait_request(early);
+      wait_request(late);
+      wait_quiet();
+
+      release_edge = edge_count + 6;
+      fabric.hold_until[early] = release_edge;
+      fabric.hold_until[late]  = release_edge + spacing;
+      id = lookup_at(early, 3, release_edge + probe_delay);
+      cycles(spacing + 8);
+      if (arrival_edge[early] != release_edge || arrival_edge[late] != release_edge + spacing)
+        fail(TEST_CHECK, $sformatf("fills of nodes %h and %h arrived at edges %0d and %0d, planned %0d and %0d",
+                                   early, late, arrival_edge[early], arrival_edge[late], release_edge, release_edge + spacing));
+      wait_done(id);
+      if (lane_outcome(id) == 0)
+        fail(TEST_CHECK, $sformatf("node %h, filled at edge %0d, missed at edge %0d: the fill of node %h at edge %0d replaced it unseen",
+                                   early, release_edge, scoreboard.accept_edge[id], late, release_edge + spacing));
+      else if (lane_outcome(id) < 0)
+        fail(TEST_CHECK, $sformatf("lookup of node %h after its fill was not granted", early));
+      hit_again(late, 12, attempts);
+      $display("fresh: fills at edges %0d and %0d, first node looked up at edge %0d (%0d), second hit after %0d lookups",
+               release_edge, release_edge + spacing, scoreboard.accept_edge[id], lane_outcome(id), attempts);
+    end
+  endtask
+
+  // Three nodes of one row. The second and third fills wait on the first
+  // word's fresh bit, and the third must wait again on the second word.
+  task automatic fill_chain_case(int bank, int row);
+    int chain [0:2];
+    int arrived [0:2];
+    int third_delay;
+    int first_probe;
+    int release_edge;
+    int id;
+    int attempts;
+
+    chain[0] = node_of(2'(bank), 8'(row), 5'b00011);
+    chain[1] = node_of(2'(bank), 8'(row), 5'b01110);
+    chain[2] = node_of(2'(bank), 8'(row), 5'b10101);
+    for (int n = 0; n < 3; n++)
+      enable_node(chain[n]);
+    for (int variant = 0; variant < 3; variant++) begin
+      third_delay = (variant == 1) ? 24 : 1;
+      clean_start();
+      for (int n = 0; n < 3; n++)
+        fabric.hold_until[chain[n]] = HOLD_FOREVER;
+      for (int n = 0; n < 3; n++)
+        id = lookup(chain[n], 2 * n);
+      for (int n = 0; n < 3; n++)
+        wait_request(chain[n]);
+      wait_quiet();
+
+      // Without a lookup of the row the second word is written a fresh wait
+      // after its arrival, and the third a fresh wait after that write.
+      // Variant 2 hits the first word inside its window instead, which lets
+      // the second fill write at once and the third wait on it.
+      release_edge = edge_count + 6;
+      fabric.hold_until[chain[0]] = release_edge;
+      fabric.hold_until[chain[1]] = release_edge + 6;
+      fabric.hold_until[chain[2]] = release_edge + 6 + third_delay;
+      first_probe = -1;
+      if (variant == 2) begin
+        first_probe = lookup_at(chain[0], 1, release_edge + 40);
+        id = lookup_at(chain[1], 4, release_edge + 80);
+      end else begin
+        id = lookup_at(chain[1], 4, release_edge + 6 + FRESH_WAIT + 28);
+      end
+      cycles(6 + third_delay + 8);
+      for (int n = 0; n < 3; n++)
+        arrived[n] = arrival_edge[chain[n]];
+      if (arrived[0] != release_edge || arrived[1] != release_edge + 6 || arrived[2] != release_edge + 6 + third_delay)
+        fail(TEST_CHECK, $sformatf("chain fills arrived at edges %0d %0d %0d, planned %0d %0d %0d", arrived[0], arrived[1],
+                                   arrived[2], release_edge, release_edge + 6, release_edge + 6 + third_delay));
+      if (first_probe >= 0) begin
+        wait_done(first_probe);
+        if (lane_outcome(first_probe) == 0)
+          fail(TEST_CHECK, $sformatf("node %h, filled at edge %0d, missed at edge %0d: a fill that waited on its fresh word replaced it unseen",
+                                     chain[0], arrived[0], scoreboard.accept_edge[first_probe]));
+        else if (lane_outcome(first_probe) < 0)
+          fail(TEST_CHECK, $sformatf("lookup of node %h after its fill was not granted", chain[0]));
+      end
+      wait_done(id);
+      if (lane_outcome(id) == 0)
+        fail(TEST_CHECK, $sformatf("node %h, filled at edge %0d behind a fresh word, missed at edge %0d: node %h (filled at edge %0d) replaced it unseen",
+                                   chain[1], arrived[1], scoreboard.accept_edge[id], chain[2], arrived[2]));
+      else if (lane_outcome(id) < 0)
+        fail(TEST_CHECK, $sformatf("lookup of node %h after its fill was not granted", chain[1]));
+      hit_again(chain[2], 12, attempts);
+      $display("fresh: chain fills at edges %0d %0d %0d, second node looked up at edge %0d (%0d), third hit after %0d lookups",
+               arrived[0], arrived[1], arrived[2], scoreboard.accept_edge[id], lane_outcome(id), attempts);
+    end
+  endtask
+
+  // A ray streams hits on one node while a second ray waits on another node
+  // of the row. The hits in flight at the fill write must not release the
+  // new word, and the second ray finds it when it resends within the bound.
+  task automatic streaming_hit_case(int bank, int row, int stride);
+    int    streamed;
+    int    waiting;
+    int    ray;
+    int    resend;
+    int    result_at;
+    int    start;
+    int    resend_at;
+    int    first_stream;
+    int    filled_at;
+    int    id;
+    int    attempts;
+
+    streamed = node_of(2'(bank), 8'(row), 5'b00110);
+    waiting  = node_of(2'(bank), 8'(row), 5'b10001);
+    enable_node(streamed);
+    enable_node(waiting);
+    clean_start();
+    hit_again(streamed, 20, attempts);
+    fabric.hold_until[waiting] = HOLD_FOREVER;
+    ray = lookup(waiting, 7);
+    wait_request(waiting);
+    wait_done(ray);
+    if (lane_outcome(ray) != 0)
+      fail(TEST_CHECK, $sformatf("first lookup of node %h did not miss", waiting));
+    result_at = scoreboard.result_edge[ray];
+
+    // resend as late as the bound allows, with the stream running on
+    start     = edge_count + 2;
+    resend_at = result_at + FRESH_WAIT - LATENCY - 4;
+    resend       = -1;
+    first_stream = next_id;
+    for (int k = 0; start + k <= resend_at + 16; k++) begin
+      if (start + k == resend_at)
+        resend = lookup_at(waiting, 7, resend_at);
+      if (k % stride == 0)
+        id = send_at(stream_beat(streamed, 4), start + k);
+    end
+    fabric.hold_until[waiting] = start + 8;
+    wait_arrival(waiting, start);
+    filled_at = arrival_edge[waiting];
+    wait_done(resend);
+    if (scoreboard.accept_edge[resend] - result_at > FRESH_WAIT - LATENCY + 3)
+      fail(TEST_CHECK, $sformatf("resend of node %h accepted %0d cycles after its result beat, the bound is %0d",
+                                 waiting, scoreboard.accept_edge[resend] - result_at, FRESH_WAIT - LATENCY + 3));
+    if (lane_outcome(resend) == 0)
+      fail(TEST_CHECK, $sformatf("node %h, filled at edge %0d while node %h streamed hits (stride %0d), missed at its resend at edge %0d",
+                                 waiting, filled_at, streamed, stride, scoreboard.accept_edge[resend]));
+    else if (lane_outcome(resend) < 0)
+      fail(TEST_CHECK, $sformatf("resend of node %h was not granted", waiting));
+    wait_quiet();
+    wait_fabric_idle();
+    $display("fresh: node %h result beat at edge %0d, fill at edge %0d, resent at edge %0d (%0d)",
+             waiting, result_at, filled_at, scoreboard.accept_edge[resend], lane_outcome(resend));
+    stream_report(first_stream, streamed, resend);
+  endtask
+
+  // hit runs of the streamed node around the fill of the other node
+  task automatic stream_report(int first, int node, int resend);
+    string text;
+    int    state;
+    int    outcome;
+    text  = "";
+    state = 2;
+    for (int id = first; id < next_id; id++) begin
+      if (id == resend) begin
+        text = {text, $sformatf(" resend@%0d", scoreboard.accept_edge[id])};
+        continue;
+      end
+      outcome = (scoreboard.result_hit[id] != 0) ? 1 : (scoreboard.result_expired[id] != 0) ? -1 : 0;
+      if (outcome != state)
+        text = {text, $sformatf(" %s@%0d", (outcome > 0) ? "hit" : (outcome < 0) ? "expired" : "miss", scoreboard.accept_edge[id])};
+      state = outcome;
+    end
+    $display("fresh: stream of node %h:%s", node, text);
+  endtask
+
+  task automatic fresh_cases();
+    edge_limit = edge_count + 12000;
+    fabric.delay_min = 1;
+    fabric.delay_max = 3;
+    for (int bank = 0; bank < 4; bank++)
+      fill_pair_case(bank, 8'h35 + 8'(bank * 29));
+    for (int bank = 0; bank < 4; bank++)
+      fill_chain_case(bank, 8'h6a + 8'(bank * 53));
+    for (int bank = 0; bank < 4; bank++)
+      for (int stride = 1; stride <= 3; stride++)
+        streaming_hit_case(bank, 8'hc3 ^ 8'(bank * 37 + stride), stride);
+    wait_quiet();
+    wait_fabric_idle();
   endtask
 
   // ==========================================================================
@@ -1722,6 +2291,10 @@ module svw_tb;
     end
     watch_node      = -1;
     watch_fill_edge = -1;
+    for (int node = 0; node < NODES; node++) begin
+      arrival_edge[node]  = -1;
+      arrival_first[node] = -1;
+    end
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
