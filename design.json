@@ -7,6 +7,7 @@
     "rtl/svw_l1_ram.sv",
     "rtl/svw_leaf_ram.sv",
     "rtl/svw_touch_ram.sv",
+    "rtl/svw_ready.sv",
     "rtl/svw_query.sv",
     "rtl/svw_config.sv",
     "rtl/svw_root.sv",

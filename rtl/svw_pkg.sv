@@ -150,4 +150,31 @@ package svw_pkg;
 
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Odd-even merge sort of eight bits. Bit j-1 of the result is set when at
+  // least j input bits are set.
+  function automatic logic [LANES-1:0] at_least(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] sorted;
+    sorted = bits;
+    {sorted[0], sorted[1]} = {sorted[0] | sorted[1], sorted[0] & sorted[1]};
+    {sorted[2], sorted[3]} = {sorted[2] | sorted[3], sorted[2] & sorted[3]};
+    {sorted[4], sorted[5]} = {sorted[4] | sorted[5], sorted[4] & sorted[5]};
+    {sorted[6], sorted[7]} = {sorted[6] | sorted[7], sorted[6] & sorted[7]};
+    {sorted[0], sorted[2]} = {sorted[0] | sorted[2], sorted[0] & sorted[2]};
+    {sorted[1], sorted[3]} = {sorted[1] | sorted[3], sorted[1] & sorted[3]};
+    {sorted[4], sorted[6]} = {sorted[4] | sorted[6], sorted[4] & sorted[6]};
+    {sorted[5], sorted[7]} = {sorted[5] | sorted[7], sorted[5] & sorted[7]};
+    {sorted[1], sorted[2]} = {sorted[1] | sorted[2], sorted[1] & sorted[2]};
+    {sorted[5], sorted[6]} = {sorted[5] | sorted[6], sorted[5] & sorted[6]};
+    {sorted[0], sorted[4]} = {sorted[0] | sorted[4], sorted[0] & sorted[4]};
+    {sorted[1], sorted[5]} = {sorted[1] | sorted[5], sorted[1] & sorted[5]};
+    {sorted[2], sorted[6]} = {sorted[2] | sorted[6], sorted[2] & sorted[6]};
+    {sorted[3], sorted[7]} = {sorted[3] | sorted[7], sorted[3] & sorted[7]};
+    {sorted[2], sorted[4]} = {sorted[2] | sorted[4], sorted[2] & sorted[4]};
+    {sorted[3], sorted[5]} = {sorted[3] | sorted[5], sorted[3] & sorted[5]};
+    {sorted[1], sorted[2]} = {sorted[1] | sorted[2], sorted[1] & sorted[2]};
+    {sorted[3], sorted[4]} = {sorted[3] | sorted[4], sorted[3] & sorted[4]};
+    {sorted[5], sorted[6]} = {sorted[5] | sorted[6], sorted[5] & sorted[6]};
+    return sorted;
+  endfunction
+
 endpackage

@@ -57,33 +57,6 @@ module svw_query
     return high * (high - 1) / 2 + low;
   endfunction
 
-  // Odd-even merge sort of eight bits. Bit j-1 of the result is set when at
-  // least j input bits are set.
-  function automatic logic [LANES-1:0] at_least(input logic [LANES-1:0] bits);
-    logic [LANES-1:0] sorted;
-    sorted = bits;
-    {sorted[0], sorted[1]} = {sorted[0] | sorted[1], sorted[0] & sorted[1]};
-    {sorted[2], sorted[3]} = {sorted[2] | sorted[3], sorted[2] & sorted[3]};
-    {sorted[4], sorted[5]} = {sorted[4] | sorted[5], sorted[4] & sorted[5]};
-    {sorted[6], sorted[7]} = {sorted[6] | sorted[7], sorted[6] & sorted[7]};
-    {sorted[0], sorted[2]} = {sorted[0] | sorted[2], sorted[0] & sorted[2]};
-    {sorted[1], sorted[3]} = {sorted[1] | sorted[3], sorted[1] & sorted[3]};
-    {sorted[4], sorted[6]} = {sorted[4] | sorted[6], sorted[4] & sorted[6]};
-    {sorted[5], sorted[7]} = {sorted[5] | sorted[7], sorted[5] & sorted[7]};
-    {sorted[1], sorted[2]} = {sorted[1] | sorted[2], sorted[1] & sorted[2]};
-    {sorted[5], sorted[6]} = {sorted[5] | sorted[6], sorted[5] & sorted[6]};
-    {sorted[0], sorted[4]} = {sorted[0] | sorted[4], sorted[0] & sorted[4]};
-    {sorted[1], sorted[5]} = {sorted[1] | sorted[5], sorted[1] & sorted[5]};
-    {sorted[2], sorted[6]} = {sorted[2] | sorted[6], sorted[2] & sorted[6]};
-    {sorted[3], sorted[7]} = {sorted[3] | sorted[7], sorted[3] & sorted[7]};
-    {sorted[2], sorted[4]} = {sorted[2] | sorted[4], sorted[2] & sorted[4]};
-    {sorted[3], sorted[5]} = {sorted[3] | sorted[5], sorted[3] & sorted[5]};
-    {sorted[1], sorted[2]} = {sorted[1] | sorted[2], sorted[1] & sorted[2]};
-    {sorted[3], sorted[4]} = {sorted[3] | sorted[4], sorted[3] & sorted[4]};
-    {sorted[5], sorted[6]} = {sorted[5] | sorted[6], sorted[5] & sorted[6]};
-    return sorted;
-  endfunction
-
   // ==========================================================================
   // Port lanes
   // ==========================================================================
@@ -632,26 +605,21 @@ module svw_query
   // age 1 kept after that edge's grant.
 
   logic drain_waiting;
-  logic over_limit;
 
   assign drain_waiting = (age0_config & (age0_active[1:0] == OP_DRAIN))
                        | (age1_config & (age1_active[1:0] == OP_DRAIN));
-  // Age 1 alone can pass the limit at small K, after a grant cycle with conflicts
-  logic             age1_over;
-  logic [LANES-1:0] age1_at_least;
-
-  assign age1_at_least = at_least(age1_pending);
-
-  if (PENDING_LIMIT >= LANES) begin : g_kept_never
-    assign age1_over = 1'b0;
-  end else begin : g_kept_count
-    assign age1_over = age1_at_least[PENDING_LIMIT];
-  end
-
-  // No reset term: the sweep flag is set by reset from the next edge, so q_ready
-  // stays clear of the test-mode reset bypass.
-  assign over_limit    = age0_over | age1_over | (|(age1_at_least & age0_excess));
-  assign q_ready       = ~fill_stall & ~touch_busy & ~drain_start & ~drain_waiting & ~over_limit;
+  // The ready decode is a module of its own that synthesis keeps, because
+  // sharing its logic with the arbiter put q_ready 77 ps over its budget.
+  svw_ready u_ready (
+    .age0_over     (age0_over),
+    .age0_excess   (age0_excess),
+    .age1_pending  (age1_pending),
+    .fill_stall    (fill_stall),
+    .touch_busy    (touch_busy),
+    .drain_start   (drain_start),
+    .drain_waiting (drain_waiting),
+    .q_ready       (q_ready)
+  );
 
   assign beat_valid  = age2_query;
   assign beat_active = age2_active;

@@ -1,0 +1,182 @@
+# ============================================================================
+# Makefile  Build, implementation and check targets for svw
+# ============================================================================
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+
+# A plain make places the full-size design
+.DEFAULT_GOAL := all
+
+all: global-place
+
+# ============================================================================
+# Testbench
+# ============================================================================
+include tb/bench.mk
+
+# ============================================================================
+# Protocol models and reference model
+# ============================================================================
+include model/murphi/model.mk
+include model/model_check.mk
+
+# ============================================================================
+# Implementation flow
+# ============================================================================
+LEVEL   ?= svw
+WORK    ?= $(ROOT)/build/$(LEVEL)
+THREADS := 8
+RESULTS  = $(WORK)/results/asap7/svw/base
+REPORTS  = $(WORK)/reports/asap7/svw/base
+
+# DFFHQx4 has no scan twin. The platform sets this list itself, so it must
+# come from the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(ROOT)/flow/stages.mk \
+       DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
+       NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+# Own scripts run in the flow's environment
+RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(or $(2),$(basename $(notdir $(1)))) RUN_SCRIPT=$(1)
+
+.PHONY: synth synth-hier floorplan global-place cts route final svw svw_strip \
+        place-report layout-image ci-place check-place check-floorplan \
+        check-floorplan-bad clean-flow compare-pins compare-pins-bad \
+        handoff handoff-all
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage keeps its database, and a changed script restarts the flow at
+# the stage that uses it.
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) 3_3_place_gp
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Every stage of one outline, to 6_final.odb and 6_final.gds
+svw:
+	$(MAKE) --no-print-directory final LEVEL=svw
+
+# The strip revision starts from the base outline's scan-inserted netlist
+svw_strip:
+	$(MAKE) --no-print-directory global-place LEVEL=svw
+	$(MAKE) --no-print-directory final LEVEL=svw_strip
+
+# Cell counts by unit, from a synthesis that keeps the hierarchy
+synth-hier:
+	$(MAKE) --no-print-directory synth WORK=$(ROOT)/build/$(LEVEL)_hier \
+	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	@grep -B1 -A3 "Chip area for module" $(ROOT)/build/$(LEVEL)_hier/reports/asap7/svw/base/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+place-report: global-place
+	$(call RUN,$(ROOT)/flow/lib/report_place.tcl)
+
+STAGE ?= 3_3_place_gp
+
+layout-image:
+	SVW_STAGE=$(STAGE) $(call RUN,$(ROOT)/flow/lib/layout_image.tcl)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Synthesis, floorplan, scan swap and global placement, then the placed
+# database against the constraints and the floorplan targets
+ci-place: global-place
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+check-place:
+	SVW_CHECK_MODE=func  $(call RUN,$(ROOT)/flow/lib/check_place.tcl,check_place_func)
+	SVW_CHECK_MODE=shift $(call RUN,$(ROOT)/flow/lib/check_place.tcl,check_place_shift)
+
+check-floorplan:
+	$(call RUN,$(ROOT)/scripts/check_floorplan.tcl)
+
+# The check must fail a database broken on purpose
+check-floorplan-bad:
+	$(call RUN,$(ROOT)/tests/cases/floorplan_bad.tcl)
+	@if SVW_CHECK_ODB=$(RESULTS)/floorplan_bad.odb $(call RUN,$(ROOT)/scripts/check_floorplan.tcl,check_floorplan_bad); \
+	then echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
+	else echo "check-floorplan-bad: the broken floorplan failed the check, as it must"; fi
+
+clean-flow:
+	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Pin comparison of the two outlines
+# ----------------------------------------------------------------------------
+PINS_BASE  ?= $(ROOT)/build/svw/results/asap7/svw/base/6_final.odb
+PINS_STRIP ?= $(ROOT)/build/svw_strip/results/asap7/svw/base/6_final.odb
+PINS_BAD    = $(ROOT)/build/flow2/pins_bad.odb
+OPENROAD    = openroad -exit -no_init -no_splash
+
+compare-pins:
+	SVW_PINS_BASE=$(PINS_BASE) SVW_PINS_STRIP=$(PINS_STRIP) $(OPENROAD) scripts/compare_pins.tcl
+
+# The comparison must fail a copy of the base with pins moved on purpose
+compare-pins-bad:
+	mkdir -p $(dir $(PINS_BAD))
+	SVW_PINS_BASE=$(RESULTS)/3_3_place_gp.odb SVW_PINS_BAD=$(PINS_BAD) $(OPENROAD) tests/cases/pins_bad.tcl
+	@if SVW_PINS_BASE=$(RESULTS)/3_3_place_gp.odb SVW_PINS_STRIP=$(PINS_BAD) $(OPENROAD) scripts/compare_pins.tcl; \
+	then echo "compare-pins-bad: the moved pins passed"; exit 1; \
+	else echo "compare-pins-bad: the moved pins failed the comparison, as they must"; fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode of
+# one level, in build/LEVEL/handoff
+HANDOFF = $(WORK)/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds  $(HANDOFF)/svw.gds
+	cp $(RESULTS)/6_final.v    $(HANDOFF)/svw.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/svw.spef
+	for corner in slow fast; do \
+	    SVW_HANDOFF_DIR=$(HANDOFF) $(call RUN,$(ROOT)/flow/lib/handoff.tcl,handoff_$$corner) CORNERS=$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	    SVW_HANDOFF_DIR=$(HANDOFF) SVW_HANDOFF_MODE=$$mode $(call RUN,$(ROOT)/flow/lib/handoff_sdc.tcl,handoff_$$mode) CORNERS=slow || exit 1; \
+	done
+	ls -l $(HANDOFF)
+
+handoff-all:
+	$(MAKE) --no-print-directory handoff LEVEL=svw
+	$(MAKE) --no-print-directory handoff LEVEL=svw_strip
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+SIGNOFF_CORES := 4
+
+# Checks of every landing: bench and mutants, placement of svw, early sign-off
+# of both levels, and the floorplan check against a broken database
+ci: ci-signoff ci-place ci-early check-floorplan-bad
+
+ci-signoff:
+	signoff run signoff/svw.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+ci-early: global-place
+	signoff run signoff/svw.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early_svw
+	signoff run signoff/svw_strip.toml --early $(RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_early_svw_strip
+
+.PHONY: all ci ci-signoff ci-early

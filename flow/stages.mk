@@ -1,0 +1,30 @@
+# ============================================================================
+# stages.mk  Own scripts as prerequisites of the ORFS stages
+# ============================================================================
+
+# Read after the ORFS Makefile, so that a changed script restarts the flow
+# from the stage that uses it.
+
+# ORFS reads the SDC through its copy in the results, made at synthesis.
+# Refresh that copy instead, so a constraint change restarts at 1_synth.
+$(RESULTS_DIR)/1_synth.odb: $(OBJECTS_DIR)/svw_sdc.stamp
+
+$(OBJECTS_DIR)/svw_sdc.stamp: $(SDC_FILE)
+	mkdir -p $(RESULTS_DIR) $(OBJECTS_DIR)
+	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
+	touch $@
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(SVW_LIB)/setup.tcl \
+                                  $(SVW_LIB)/scan_swap.tcl $(SVW_LIB)/pins.tcl
+
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(SVW_LIB)/macros.tcl
+
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(SVW_LIB)/taps.tcl
+
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(SVW_LIB)/pdn.tcl
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(SVW_LIB)/place.tcl $(SVW_LIB)/scan_stitch.tcl
+
+$(RESULTS_DIR)/4_1_cts.odb: $(SVW_LIB)/cts_pre.tcl $(SVW_LIB)/cts_post.tcl $(SVW_SDC)
+
+$(LOG_DIR)/6_report.log: $(SVW_LIB)/final_pre.tcl

@@ -1,0 +1,22 @@
+.. ============================================================================
+.. index.rst  Table of implementation runs
+.. ============================================================================
+
+=====================
+Banderole-SVW runs
+=====================
+
+1. Runs
+=======
+
+Every run that decided something is listed below, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 25 ps setup uncertainty, ideal clocks and placement parasitics. Hold is at the fast corner. Area is the
+standard-cell area without the macros.
+
+=====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
+No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area (um2)  Record
+=====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
+1      trial synthesis, K = 4..6   synthesis     n/a        n/a        n/a        n/a       n/a    8,481       trial synthesis record
+2      first placement, run 1      global place  -77.3      -0.08      -10.1      0.195     n/a    10,756      first placement record
+3      first placement, run 2      global place  -38.9      -0.90      -23.8      0.195     n/a    10,754      first placement record
+=====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
