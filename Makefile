@@ -173,7 +173,7 @@ SIGNOFF_CORES := 4
 ci: ci-signoff ci-place ci-early check-floorplan-bad
 
 ci-signoff:
-	signoff run signoff/svw.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff run signoff/svw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: global-place
 	signoff run signoff/svw.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early_svw

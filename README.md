@@ -33,6 +33,7 @@ no clock tree, routing or sign-off run has been made yet.
 | Static IR drop | 3% per rail | not run | |
 | Scan | full scan, eight chains | 8 chains of 1,541 or 1,542 flops | runs, no. 3 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 100% of 858 lines and 155 branches | `signoff run --only coverage` |
 
 ## What is closed and what is open
 
@@ -48,7 +49,7 @@ Open:
 - The locked throughput goal of 6.0 lane steps a cycle. Trial synthesis set K = 4 by the specification's sizing rule
   (59.0k cells at K = 4, 76.8k at K = 6), so the block sustains 4.0. The goal is listed in signoff/pending.
 - The locked `cells = 100000` is twice the specification's planned 50,000 cells (listed in signoff/pending).
-- Coverage, gate-level simulation, the four-state Icarus run (Icarus 13 stops with an internal assertion on the top
+- Gate-level simulation, the four-state Icarus run (Icarus 13 stops with an internal assertion on the top
   level), the scan shift simulation and the project's own target scripts are not run yet.
 - Two mutants survive (the reset of a write-history flag and one bank compare in the leaf unit's fresh-clear path);
   the bench's outputs were identical with and without them on every run, so they are listed as weak spots.
@@ -63,7 +64,7 @@ Yosys with read_slang, Verilator, KLayout and Python 3. `make model` also needs 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, scan, and global placement of svw in build/svw |
-| `make ci` | what CI runs: sign-off of lock, design, bench and mutants, placement with its checks, early sign-off of both levels, and the floorplan check on a broken case |
+| `make ci` | what CI runs: sign-off of lock, design, bench, coverage and mutants, placement with its checks, early sign-off of both levels, and the floorplan check on a broken case |
 | `make bench` | the testbench in Verilator, every run |
 | `make model` | the two Murphi models (outside CI) |
 | `make model-check` | the reference model's property checks |
