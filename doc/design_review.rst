@@ -81,7 +81,7 @@ test name. A covering test that does not exist yet is marked as planned.
      - ``q_ready`` comes from registered state only. The arbiter is parallel, and the grant and the issue crossbar
        sit in separate cycles. Every budget includes 5% OCV (query 442 ps, memory port 366 ps, result 485 ps,
        internal stage about 725 ps).
-     - planned: run record of placed timing at SS of the ``q_ready`` path and the grant stage
+     - first placement run record: ``q_ready`` +23.9 ps and the grant stage +67.1 ps at SS after global placement
    * - DR-07
      - A ray with a negative x direction in an empty root cell was sent to x = 0x4000, which is still inside the
        cell. The next query gave a skip of 0, and the ray made no progress.
@@ -109,7 +109,8 @@ test name. A covering test that does not exist yet is marked as planned.
      - The level-1 banks form two columns of two facing a 10 um channel, and the touch channel is 12 um. Every
        channel keeps at least 6 um of rows. The core may be up to 1.1 times as wide as it is tall, so the 175 um row
        fits.
-     - planned: CI floorplan check (channels, halos, orientation, pin bands)
+     - CI floorplan check (``make check-floorplan``: channels, halos, orientation, pin bands), seen to fail on a
+       broken case (``make check-floorplan-bad``)
    * - DR-11
      - A reset on every flop (9,700 in the estimate of the time) puts a gate in front of each D input, because
        ASAP7 has no flop with a synchronous reset. That is 4,000 to 8,000 cells and about 40 ps on every stage.
@@ -238,3 +239,9 @@ columns.
        ``q_ready`` low.
      - bench run reset_random (its last reset in test mode), check in every bench run that outputs change only at
        clock edges
+   * - RF-04
+     - Synthesis merged nodes of the ready decode with nodes of the arbiter, so the ``q_ready`` output path began at
+       the priority pointer and passed 14 gates. After global placement it was 77.3 ps over its 400 ps output budget.
+     - high
+     - The ready decode is a module of its own (``svw_ready``) that synthesis keeps, so no logic is shared across it.
+     - first placement run record: ``q_ready`` +23.9 ps at SS
