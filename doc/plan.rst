@@ -343,35 +343,36 @@ revisions checks these rules.
 8. Power grid
 =============
 
-The grid has M1 and M2 rails under the standard-cell rows, horizontal straps on M8 and vertical straps on M9. Signals
-route on M1 to M7 only. The M9 straps drop via stacks to the rails. The M8 straps join the M9 straps and, over the
-macro row, drop via stacks to the macros' M4 supply stripes. The GPU's grid feeds each supply every 30 um along every
-M9 strap, and those points are the sign-off power sources. The block is flat, so the whole of the specification's 3%
-IR-drop limit is this level's, which is 21 mV on each supply at 0.7 V.
+The grid has M1 and M2 rails under the standard-cell rows and vertical straps on M9 across the whole core. Signals
+route on M1 to M7 only. Each M9 strap drops a single-column via stack to every rail it crosses. Over the macro row a
+macro grid adds M5 straps (0.12 um at 2.4 um) on the macros' M4 supply stripes and M8 straps (1.2 um at 5.4 um) that
+join M5 to M9. A core-wide M8 layer was left out because the grid generator would not join the rails between M8 straps
+to M9 through it. The GPU's grid feeds each supply every 30 um along every M9 strap, and those points are the sign-off
+power sources. The block is flat, so the whole of the specification's 3% IR-drop limit is this level's, which is 21 mV
+on each supply at 0.7 V.
 
 The power at TT is about 45 mW, or 64 mA on each supply. The macros draw 22.4 mW by the specification's estimates
 (4 x 1.2 + 4 x 3.2 + 4 x 1.2 mW) and the logic and clock about 22.6 mW. The current densities are about 1.9 uA/um2 in
 the lane band, 3.3 uA/um2 over a leaf macro and 6.1 uA/um2 over a touch macro. Twice the lane-band average is used for
 the logic, to cover the skip units.
 
-The straps chosen are 1.6 um wide on M8 and M9. Each supply has an M9 strap every 20 um and an M8 strap every 10 um.
-The sheet resistance of M8 and M9 is 0.4 ohm a square, and the M1 and M2 rails in parallel are 28 ohm/um. The
-estimated drop of each part is given below.
+The M9 straps are 0.8 um wide, and each supply has one every 4.8 um. The sheet resistance of M9 is 0.4 ohm a square,
+and the M1 and M2 rails in parallel are 28 ohm/um. The estimated drop of each part is given below. These are hand
+estimates from the figures above. No drop analysis has been run yet.
 
 =============================================  ===========================================  ========
 Part                                           Model                                        Drop
 =============================================  ===========================================  ========
-M1 and M2 rails between M9 straps (20 um)      uniform load, fed at both ends               2.8 mV
-via stack from M9 to a rail                    20 cuts, 81 ohm a single stack               0.2 mV
-M9 strap between source points (30 um)         uniform load of a 20 um column               2.1 mV
-M8 strap over the touch macros                 uniform load of a 10 um row between M9       0.8 mV
-worst standard cell                            rails, via stack and M9                      about 5 mV
-worst macro supply stripe                      M8 and M9 over the macro row                 about 3 mV
+M1 and M2 rails between M9 straps (4.8 um)     uniform load, fed at both ends               0.2 mV
+via stack from M9 to a rail                    one column, one stack every 4.8 um           0.3 mV
+M9 strap between source points (30 um)         uniform load of a 4.8 um column              1.0 mV
+M8 and M9 over the touch macros                macro grid between M9 straps                 0.8 mV
+worst standard cell                            rails, via stack and M9                      about 2 mV
+worst macro supply stripe                      M5, M8 and M9 over the macro row             about 2 mV
 =============================================  ===========================================  ========
 
-The worst estimate is about a quarter of the 21 mV limit. The remainder covers uneven activity, which the sign-off
-takes from the workload run, and current crowding at the source points. A denser M9 pitch is avoided, because each
-via stack to the rails blocks tracks on M3 to M7.
+The worst estimate is about a tenth of the 21 mV limit. The remainder covers uneven activity, which the sign-off
+takes from the workload run, and current crowding at the source points.
 
 9. Timing budgets
 =================
