@@ -22,6 +22,11 @@ include model/murphi/model.mk
 include model/model_check.mk
 
 # ============================================================================
+# Four-state reset simulation
+# ============================================================================
+include tests/four_state/four_state.mk
+
+# ============================================================================
 # Implementation flow
 # ============================================================================
 LEVEL   ?= svw
@@ -170,7 +175,7 @@ SIGNOFF_CORES := 4
 
 # Checks of every landing: bench and mutants, placement of svw, early sign-off
 # of both levels, and the floorplan check against a broken database
-ci: ci-signoff ci-place ci-early check-floorplan-bad
+ci: ci-signoff four-state four-state-bad ci-place ci-early check-floorplan-bad
 
 ci-signoff:
 	signoff run signoff/svw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci

@@ -245,3 +245,12 @@ columns.
      - high
      - The ready decode is a module of its own (``svw_ready``) that synthesis keeps, so no logic is shared across it.
      - first placement run record: ``q_ready`` +23.9 ps at SS
+   * - RF-05
+     - The one-bit result flags (``r_active``, ``r_resident``, ``r_retry``) and the request controls
+       (``m_req_kind``, ``m_req_last``) were datapath registers behind clock gates with no reset, so they stayed
+       unknown after reset until the first result beat or request.
+     - medium
+     - These 26 flops are reset and load under the same enables on the free clock. The other result and request
+       fields are still datapath registers.
+     - four-state Icarus simulation (``make four-state``), which fails with the reset held off
+       (``make four-state-bad``)

@@ -341,7 +341,8 @@ keeps ``m_fill_valid`` low until the first ``m_fill_credit`` pulse after reset.
 
 After the synchroniser releases, the touch banks are cleared in ``SWEEP_CYCLES`` = 128 cycles, ``q_ready`` rises when
 the sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count ``m_fill_credit`` pulses from the
-128th cycle after ``rst_n`` rises at the latest. No beat accepted before a reset returns a result after it.
+128th cycle after ``rst_n`` rises at the latest. No beat accepted before a reset returns a result after it. After reset, ``r_active``, ``r_resident`` and ``r_retry``
+are 0 until the first result beat, and ``m_req_kind`` and ``m_req_last`` are 0 until the first request.
 
 In test mode (``test_mode`` high) the synchroniser is bypassed.
 

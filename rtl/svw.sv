@@ -232,6 +232,17 @@ module svw
     end
   end
 
+  // Stage taps
+  // The stages read by field are copied to plain packed arrays first,
+  // because Icarus cannot select a member of a stage_step element.
+  lane_step_t [K-1:0] root_step;
+  lane_step_t [K-1:0] lane_step;
+  lane_step_t [K-1:0] last_step;
+
+  assign root_step = stage_step[1];
+  assign lane_step = stage_step[3];
+  assign last_step = stage_step[STAGES];
+
   // ==========================================================================
   // Root masks
   // ==========================================================================
@@ -246,10 +257,10 @@ module svw
 
   always_comb begin
     for (int k = 0; k < K; k++) begin
-      root_read_volume[k*VOLUME_WIDTH +: VOLUME_WIDTH]       = stage_step[1][k].volume;
-      root_read_index[k*BIT_INDEX_WIDTH +: BIT_INDEX_WIDTH]  = root_index(stage_step[1][k].pos_x,
-                                                                         stage_step[1][k].pos_y,
-                                                                         stage_step[1][k].pos_z);
+      root_read_volume[k*VOLUME_WIDTH +: VOLUME_WIDTH]       = root_step[k].volume;
+      root_read_index[k*BIT_INDEX_WIDTH +: BIT_INDEX_WIDTH]  = root_index(root_step[k].pos_x,
+                                                                         root_step[k].pos_y,
+                                                                         root_step[k].pos_z);
     end
   end
 
@@ -328,16 +339,16 @@ module svw
 
   always_comb begin
     for (int k = 0; k < K; k++) begin
-      lane_node[k*NODE_WIDTH +: NODE_WIDTH]              = leaf_node(stage_step[STAGES][k].volume,
-                                                                     stage_step[STAGES][k].pos_x,
-                                                                     stage_step[STAGES][k].pos_y,
-                                                                     stage_step[STAGES][k].pos_z);
-      lane_leaf_bank[k*BANK_WIDTH +: BANK_WIDTH]         = leaf_bank(stage_step[STAGES][k].pos_x,
-                                                                     stage_step[STAGES][k].pos_y,
-                                                                     stage_step[STAGES][k].pos_z);
-      lane_leaf_row[k*LEAF_ROW_WIDTH +: LEAF_ROW_WIDTH]  = leaf_row(stage_step[STAGES][k].pos_x,
-                                                                    stage_step[STAGES][k].pos_y,
-                                                                    stage_step[STAGES][k].pos_z);
+      lane_node[k*NODE_WIDTH +: NODE_WIDTH]              = leaf_node(last_step[k].volume,
+                                                                     last_step[k].pos_x,
+                                                                     last_step[k].pos_y,
+                                                                     last_step[k].pos_z);
+      lane_leaf_bank[k*BANK_WIDTH +: BANK_WIDTH]         = leaf_bank(last_step[k].pos_x,
+                                                                     last_step[k].pos_y,
+                                                                     last_step[k].pos_z);
+      lane_leaf_row[k*LEAF_ROW_WIDTH +: LEAF_ROW_WIDTH]  = leaf_row(last_step[k].pos_x,
+                                                                    last_step[k].pos_y,
+                                                                    last_step[k].pos_z);
     end
   end
 
@@ -387,9 +398,9 @@ module svw
     logic [4:0] lane_leaf_tag;
     logic [5:0] lane_brick_index;
 
-    assign lane_leaf_bank   = leaf_bank(stage_step[3][k].pos_x, stage_step[3][k].pos_y, stage_step[3][k].pos_z);
-    assign lane_leaf_tag    = leaf_tag(stage_step[3][k].volume, stage_step[3][k].pos_x, stage_step[3][k].pos_y);
-    assign lane_brick_index = brick_index(stage_step[3][k].pos_x, stage_step[3][k].pos_y, stage_step[3][k].pos_z);
+    assign lane_leaf_bank   = leaf_bank(lane_step[k].pos_x, lane_step[k].pos_y, lane_step[k].pos_z);
+    assign lane_leaf_tag    = leaf_tag(lane_step[k].volume, lane_step[k].pos_x, lane_step[k].pos_y);
+    assign lane_brick_index = brick_index(lane_step[k].pos_x, lane_step[k].pos_y, lane_step[k].pos_z);
 
     svw_lane u_lane (
       .clk               (clk),
@@ -422,12 +433,12 @@ module svw
       .scan_en   (scan_en),
       .in_valid  (class_valid[k]),
       .in_level  (class_level[k*2 +: 2]),
-      .in_pos_x  (stage_step[STAGES][k].pos_x),
-      .in_pos_y  (stage_step[STAGES][k].pos_y),
-      .in_pos_z  (stage_step[STAGES][k].pos_z),
-      .in_rdir_x (stage_step[STAGES][k].rdir_x),
-      .in_rdir_y (stage_step[STAGES][k].rdir_y),
-      .in_rdir_z (stage_step[STAGES][k].rdir_z),
+      .in_pos_x  (last_step[k].pos_x),
+      .in_pos_y  (last_step[k].pos_y),
+      .in_pos_z  (last_step[k].pos_z),
+      .in_rdir_x (last_step[k].rdir_x),
+      .in_rdir_y (last_step[k].rdir_y),
+      .in_rdir_z (last_step[k].rdir_z),
       .out_valid (skip_valid[k]),
       .out_skip  (skip_distance[k*SKIP_WIDTH +: SKIP_WIDTH])
     );

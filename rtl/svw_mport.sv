@@ -65,10 +65,19 @@ module svw_mport
     .gated_clk (request_clock)
   );
 
+  // The one-bit controls are reset, so that they are known before the first request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_req_kind <= 1'b0;
+      m_req_last <= 1'b0;
+    end else if (fill_req_take | touch_req_take) begin
+      m_req_kind <= ~fill_req_valid;
+      m_req_last <= ~fill_req_valid & touch_req_last;
+    end
+  end
+
   always_ff @(posedge request_clock) begin
-    m_req_kind <= ~fill_req_valid;
     m_req_tag  <= fill_req_valid ? fill_req_tag : '0;
-    m_req_last <= ~fill_req_valid & touch_req_last;
     m_req_addr <= fill_req_valid ? fill_req_node : NODE_WIDTH'(touch_req_row);
     m_req_data <= fill_req_valid ? '0 : touch_req_data;
   end

@@ -63,15 +63,17 @@ module svw_query
 
   lane_step_t [LANES-1:0] port_step;
 
+  // Whole lanes in field order, because Icarus cannot write a member of an
+  // element selected by a loop variable
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      port_step[n].volume = q_volume[n*VOLUME_WIDTH +: VOLUME_WIDTH];
-      port_step[n].pos_x  = q_pos_x[n*COORD_WIDTH +: COORD_WIDTH];
-      port_step[n].pos_y  = q_pos_y[n*COORD_WIDTH +: COORD_WIDTH];
-      port_step[n].pos_z  = q_pos_z[n*COORD_WIDTH +: COORD_WIDTH];
-      port_step[n].rdir_x = q_rdir_x[n*COORD_WIDTH +: COORD_WIDTH];
-      port_step[n].rdir_y = q_rdir_y[n*COORD_WIDTH +: COORD_WIDTH];
-      port_step[n].rdir_z = q_rdir_z[n*COORD_WIDTH +: COORD_WIDTH];
+      port_step[n] = {q_volume[n*VOLUME_WIDTH +: VOLUME_WIDTH],
+                      q_pos_x[n*COORD_WIDTH +: COORD_WIDTH],
+                      q_pos_y[n*COORD_WIDTH +: COORD_WIDTH],
+                      q_pos_z[n*COORD_WIDTH +: COORD_WIDTH],
+                      q_rdir_x[n*COORD_WIDTH +: COORD_WIDTH],
+                      q_rdir_y[n*COORD_WIDTH +: COORD_WIDTH],
+                      q_rdir_z[n*COORD_WIDTH +: COORD_WIDTH]};
     end
   end
 
@@ -155,16 +157,14 @@ module svw_query
   logic [LANES-1:0][LANES-1:0] cross_same_leaf_next;
   logic [LANES-1:0][LANES-1:0] cross_clash_leaf_next;
 
-  always_comb begin
-    for (int held = 0; held < LANES; held++) begin
-      for (int port = 0; port < LANES; port++) begin
-        cross_same_l1_next[held][port]    = held_l1_bank[held] == port_l1_bank[port];
-        cross_clash_l1_next[held][port]   = held_l1_bank[held] == port_l1_bank[port]
-                                            && held_l1_node[held] != port_l1_node[port];
-        cross_same_leaf_next[held][port]  = held_leaf_bank[held] == port_leaf_bank[port];
-        cross_clash_leaf_next[held][port] = held_leaf_bank[held] == port_leaf_bank[port]
-                                            && held_leaf_node[held] != port_leaf_node[port];
-      end
+  for (genvar held = 0; held < LANES; held++) begin : g_cross_held
+    for (genvar port = 0; port < LANES; port++) begin : g_cross_port
+      assign cross_same_l1_next[held][port]    = held_l1_bank[held] == port_l1_bank[port];
+      assign cross_clash_l1_next[held][port]   = held_l1_bank[held] == port_l1_bank[port]
+                                                 && held_l1_node[held] != port_l1_node[port];
+      assign cross_same_leaf_next[held][port]  = held_leaf_bank[held] == port_leaf_bank[port];
+      assign cross_clash_leaf_next[held][port] = held_leaf_bank[held] == port_leaf_bank[port]
+                                                 && held_leaf_node[held] != port_leaf_node[port];
     end
   end
 
@@ -202,6 +202,8 @@ module svw_query
   // Requesters 0 to 7 are the lanes of age 1 and 8 to 15 those of age 0.
   // Age 1 goes first, and inside a beat the order starts at the pointer.
   // Row r of ahead marks the requesters that come before requester r.
+  // Matrix bits are set in generate loops, because Icarus cannot take a
+  // variable index on both dimensions of a packed matrix.
 
   logic [REQUESTERS-1:0]                  request;
   logic [REQUESTERS-1:0][REQUESTERS-1:0]  ahead;
@@ -219,65 +221,62 @@ module svw_query
 
   assign reached = {1'b1, pointer_reached};
 
-  always_comb begin
-    for (int first = 0; first < LANES; first++) begin
-      for (int second = 0; second < LANES; second++) begin
-        lane_ahead[first][second] = 1'b0;
-        if (first < second) begin
-          lane_ahead[first][second] = reached[first] | ~reached[second];
-        end
-        if (first > second) begin
-          lane_ahead[first][second] = reached[first] & ~reached[second];
-        end
+  for (genvar first = 0; first < LANES; first++) begin : g_lane_first
+    for (genvar second = 0; second < LANES; second++) begin : g_lane_second
+      if (first < second) begin : g_before
+        assign lane_ahead[first][second] = reached[first] | ~reached[second];
+      end else if (first > second) begin : g_after
+        assign lane_ahead[first][second] = reached[first] & ~reached[second];
+      end else begin : g_self
+        assign lane_ahead[first][second] = 1'b0;
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < REQUESTERS; p++) begin
-      for (int q = 0; q < REQUESTERS; q++) begin
-        ahead[p][q]      = 1'b0;
-        same_l1[p][q]    = 1'b0;
-        clash_l1[p][q]   = 1'b0;
-        same_leaf[p][q]  = 1'b0;
-        clash_leaf[p][q] = 1'b0;
-      end
-    end
-    for (int high = 1; high < LANES; high++) begin
-      for (int low = 0; low < high; low++) begin
-        ahead[low][high]                 = lane_ahead[high][low];
-        ahead[high][low]                 = lane_ahead[low][high];
-        ahead[LANES+low][LANES+high]     = lane_ahead[high][low];
-        ahead[LANES+high][LANES+low]     = lane_ahead[low][high];
-        same_l1[low][high]               = old_same_l1[pair_index(low, high)];
-        same_l1[high][low]               = old_same_l1[pair_index(low, high)];
-        clash_l1[low][high]              = old_clash_l1[pair_index(low, high)];
-        clash_l1[high][low]              = old_clash_l1[pair_index(low, high)];
-        same_leaf[low][high]             = old_same_leaf[pair_index(low, high)];
-        same_leaf[high][low]             = old_same_leaf[pair_index(low, high)];
-        clash_leaf[low][high]            = old_clash_leaf[pair_index(low, high)];
-        clash_leaf[high][low]            = old_clash_leaf[pair_index(low, high)];
-        same_l1[LANES+low][LANES+high]   = young_same_l1[pair_index(low, high)];
-        same_l1[LANES+high][LANES+low]   = young_same_l1[pair_index(low, high)];
-        clash_l1[LANES+low][LANES+high]  = young_clash_l1[pair_index(low, high)];
-        clash_l1[LANES+high][LANES+low]  = young_clash_l1[pair_index(low, high)];
-        same_leaf[LANES+low][LANES+high] = young_same_leaf[pair_index(low, high)];
-        same_leaf[LANES+high][LANES+low] = young_same_leaf[pair_index(low, high)];
-        clash_leaf[LANES+low][LANES+high] = young_clash_leaf[pair_index(low, high)];
-        clash_leaf[LANES+high][LANES+low] = young_clash_leaf[pair_index(low, high)];
-      end
-    end
-    for (int old = 0; old < LANES; old++) begin
-      for (int young = 0; young < LANES; young++) begin
-        ahead[LANES+young][old]      = 1'b1;
-        same_l1[old][LANES+young]    = cross_same_l1[old][young];
-        same_l1[LANES+young][old]    = cross_same_l1[old][young];
-        clash_l1[old][LANES+young]   = cross_clash_l1[old][young];
-        clash_l1[LANES+young][old]   = cross_clash_l1[old][young];
-        same_leaf[old][LANES+young]  = cross_same_leaf[old][young];
-        same_leaf[LANES+young][old]  = cross_same_leaf[old][young];
-        clash_leaf[old][LANES+young] = cross_clash_leaf[old][young];
-        clash_leaf[LANES+young][old] = cross_clash_leaf[old][young];
+  for (genvar p = 0; p < REQUESTERS; p++) begin : g_row
+    for (genvar q = 0; q < REQUESTERS; q++) begin : g_column
+      localparam int LOW  = (p < q ? p : q) % LANES;
+      localparam int HIGH = (p < q ? q : p) % LANES;
+
+      // same requester
+      if (p == q) begin : g_self
+        assign ahead[p][q]      = 1'b0;
+        assign same_l1[p][q]    = 1'b0;
+        assign clash_l1[p][q]   = 1'b0;
+        assign same_leaf[p][q]  = 1'b0;
+        assign clash_leaf[p][q] = 1'b0;
+
+      // both of age 1
+      end else if (p < LANES && q < LANES) begin : g_old
+        assign ahead[p][q]      = lane_ahead[q][p];
+        assign same_l1[p][q]    = old_same_l1[pair_index(LOW, HIGH)];
+        assign clash_l1[p][q]   = old_clash_l1[pair_index(LOW, HIGH)];
+        assign same_leaf[p][q]  = old_same_leaf[pair_index(LOW, HIGH)];
+        assign clash_leaf[p][q] = old_clash_leaf[pair_index(LOW, HIGH)];
+
+      // both of age 0
+      end else if (p >= LANES && q >= LANES) begin : g_young
+        assign ahead[p][q]      = lane_ahead[q-LANES][p-LANES];
+        assign same_l1[p][q]    = young_same_l1[pair_index(LOW, HIGH)];
+        assign clash_l1[p][q]   = young_clash_l1[pair_index(LOW, HIGH)];
+        assign same_leaf[p][q]  = young_same_leaf[pair_index(LOW, HIGH)];
+        assign clash_leaf[p][q] = young_clash_leaf[pair_index(LOW, HIGH)];
+
+      // age 0 against age 1
+      end else if (p >= LANES) begin : g_young_old
+        assign ahead[p][q]      = 1'b1;
+        assign same_l1[p][q]    = cross_same_l1[q][p-LANES];
+        assign clash_l1[p][q]   = cross_clash_l1[q][p-LANES];
+        assign same_leaf[p][q]  = cross_same_leaf[q][p-LANES];
+        assign clash_leaf[p][q] = cross_clash_leaf[q][p-LANES];
+
+      // age 1 against age 0
+      end else begin : g_old_young
+        assign ahead[p][q]      = 1'b0;
+        assign same_l1[p][q]    = cross_same_l1[p][q-LANES];
+        assign clash_l1[p][q]   = cross_clash_l1[p][q-LANES];
+        assign same_leaf[p][q]  = cross_same_leaf[p][q-LANES];
+        assign clash_leaf[p][q] = cross_clash_leaf[p][q-LANES];
       end
     end
   end
@@ -313,14 +312,16 @@ module svw_query
   end
 
   // rank bit j: at least j eligible requesters ahead
-  always_comb begin
-    old_total = at_least(eligible[LANES-1:0]);
-    for (int r = 0; r < REQUESTERS; r++) begin
-      if (r < LANES) begin
-        beat_rank[r] = at_least(eligible[LANES-1:0] & ahead[r][LANES-1:0]);
-      end else begin
-        beat_rank[r] = at_least(eligible[REQUESTERS-1:LANES] & ahead[r][REQUESTERS-1:LANES]);
-      end
+  assign old_total = at_least(eligible[LANES-1:0]);
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_rank
+    if (r < LANES) begin : g_old
+      assign beat_rank[r] = at_least(eligible[LANES-1:0] & ahead[r][LANES-1:0]);
+    end else begin : g_young
+      assign beat_rank[r] = at_least(eligible[REQUESTERS-1:LANES] & ahead[r][REQUESTERS-1:LANES]);
+    end
+
+    always_comb begin
       rank[r][0] = 1'b1;
       for (int j = 1; j <= ISSUE_WIDTH; j++) begin
         if (r < LANES) begin
@@ -332,10 +333,12 @@ module svw_query
           end
         end
       end
-      granted[r] = eligible[r] & ~rank[r][ISSUE_WIDTH];
-      for (int k = 0; k < ISSUE_WIDTH; k++) begin
-        grant_slot_next[r][k] = eligible[r] & rank[r][k] & ~rank[r][k+1];
-      end
+    end
+
+    assign granted[r] = eligible[r] & ~rank[r][ISSUE_WIDTH];
+
+    for (genvar k = 0; k < ISSUE_WIDTH; k++) begin : g_slot
+      assign grant_slot_next[r][k] = eligible[r] & rank[r][k] & ~rank[r][k+1];
     end
   end
 
@@ -522,6 +525,7 @@ module svw_query
   // ==========================================================================
 
   logic [REQUESTERS-1:0][ISSUE_WIDTH-1:0] grant_slot;
+  logic [REQUESTERS*ISSUE_WIDTH-1:0]      grant_bits;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -530,6 +534,10 @@ module svw_query
       grant_slot <= grant_slot_next;
     end
   end
+
+  // The crossbar reads a flat copy, because Icarus cannot take a loop
+  // variable as the row index of a bit select
+  assign grant_bits = grant_slot;
 
   // ==========================================================================
   // Issue crossbar
@@ -544,12 +552,12 @@ module svw_query
       slot_lane[k*3 +: 3]    = '0;
       slot_step[k]           = '0;
       for (int r = 0; r < REQUESTERS; r++) begin
-        if (grant_slot[r][k]) begin
+        if (grant_bits[r*ISSUE_WIDTH+k]) begin
           slot_valid[k]       = 1'b1;
           slot_lane[k*3 +: 3] = slot_lane[k*3 +: 3] | 3'(r % LANES);
           slot_step[k]        = slot_step[k] | (r < LANES ? age2_step[r % LANES] : age1_step[r % LANES]);
         end
-        if (r < LANES && grant_slot[r][k]) begin
+        if (r < LANES && grant_bits[r*ISSUE_WIDTH+k]) begin
           slot_late[k] = 1'b1;
         end
       end

@@ -89,12 +89,11 @@ module svw_result
   logic [ISSUE_WIDTH-1:0]     first_clock;
   logic [ISSUE_WIDTH-1:0]     second_clock;
 
+  // Entries are written whole, because Icarus cannot write a member of an
+  // array element
   always_comb begin
     for (int k = 0; k < ISSUE_WIDTH; k++) begin
-      class_in[k].resident = lane_resident[k];
-      class_in[k].retry    = lane_retry[k];
-      class_in[k].level    = lane_level[k*2 +: 2];
-      class_in[k].brick    = lane_brick[k*BRICK_WIDTH +: BRICK_WIDTH];
+      class_in[k] = {lane_resident[k], lane_retry[k], lane_level[k*2 +: 2], lane_brick[k*BRICK_WIDTH +: BRICK_WIDTH]};
     end
   end
 
@@ -160,11 +159,7 @@ module svw_result
 
   always_comb begin
     for (int k = 0; k < ISSUE_WIDTH; k++) begin
-      slot_result[k].resident = class_second[k].resident;
-      slot_result[k].retry    = class_second[k].retry;
-      slot_result[k].level    = class_second[k].level;
-      slot_result[k].brick    = class_second[k].brick;
-      slot_result[k].skip     = skip_distance[k*SKIP_WIDTH +: SKIP_WIDTH];
+      slot_result[k] = {class_second[k], skip_distance[k*SKIP_WIDTH +: SKIP_WIDTH]};
     end
   end
 
@@ -226,19 +221,25 @@ module svw_result
   // An active lane with no slot result was never granted, so it expired and
   // returns retry alone.
 
-  logic [LANES-1:0] beat_active_last;
-  logic             result_load;
-  logic             result_clock;
-  lane_result_t     merged [LANES];
+  logic [LANES-1:0]         beat_active_last;
+  logic                     result_load;
+  logic                     result_clock;
+  lane_result_t [LANES-1:0] merged;
 
   assign beat_active_last = stage_active[BEAT_STAGES-1];
   assign result_load      = stage_valid[BEAT_STAGES-1];
 
-  always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      merged[n]       = (align_valid[n] ? align_result[n] : '0) | late_result[n];
-      merged[n].retry = merged[n].retry | (beat_active_last[n] & ~align_valid[n] & ~late_hit[n]);
+  // Lanes are merged one per block, because Icarus cannot write a member of
+  // an array element selected by a loop variable.
+  for (genvar n = 0; n < LANES; n++) begin : g_merge
+    lane_result_t lane_merged;
+
+    always_comb begin
+      lane_merged       = (align_valid[n] ? align_result[n] : '0) | late_result[n];
+      lane_merged.retry = lane_merged.retry | (beat_active_last[n] & ~align_valid[n] & ~late_hit[n]);
     end
+
+    assign merged[n] = lane_merged;
   end
 
   always_ff @(posedge clk) begin
@@ -256,11 +257,23 @@ module svw_result
     .gated_clk (result_clock)
   );
 
+  // The one-bit lane flags are reset, so that they are known before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_active   <= '0;
+      r_resident <= '0;
+      r_retry    <= '0;
+    end else if (result_load) begin
+      r_active <= beat_active_last;
+      for (int n = 0; n < LANES; n++) begin
+        r_resident[n] <= merged[n].resident;
+        r_retry[n]    <= merged[n].retry;
+      end
+    end
+  end
+
   always_ff @(posedge result_clock) begin
-    r_active <= beat_active_last;
     for (int n = 0; n < LANES; n++) begin
-      r_resident[n]                          <= merged[n].resident;
-      r_retry[n]                             <= merged[n].retry;
       r_level[n*2 +: 2]                      <= merged[n].level;
       r_brick[n*BRICK_WIDTH +: BRICK_WIDTH]  <= merged[n].brick;
       r_skip[n*SKIP_WIDTH +: SKIP_WIDTH]     <= merged[n].skip;
