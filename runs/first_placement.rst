@@ -53,3 +53,14 @@ tree and is not judged here.
 
 Not run: clock tree, routing, extraction and the sign-off timing check. The figures rest on the typical-only abstract
 models of the twelve macros, so they are estimates.
+
+4. Run 4: after the reset of the one-bit controls
+================================================
+
+The RTL of commit 384c965 (Icarus rewrites and a reset on 26 one-bit result and request flops) was placed again in a
+separate build folder with 4 threads. Its report read::
+
+    setup WNS -35.8 ps, TNS -1.8 ns at slow; hold WNS -24.3 ps at fast; 72529 cells, 12333 flops, 10760 um2
+
+The worst endpoints are still the touch-bank write controls behind ``m_req_ready``. Utilization is 49.0%. The layout
+picture ``runs/svw_place_gp.png`` is from this run.

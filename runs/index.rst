@@ -19,4 +19,5 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 1      trial synthesis, K = 4..6   synthesis     n/a        n/a        n/a        n/a       n/a    8,481       trial synthesis record
 2      first placement, run 1      global place  -77.3      -0.08      -10.1      0.195     n/a    10,756      first placement record
 3      first placement, run 2      global place  -38.9      -0.90      -23.8      0.195     n/a    10,754      first placement record
+4      placement at 384c965        global place  -35.8      -1.80      -24.3      n/a       n/a    10,760      first placement record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
