@@ -194,7 +194,7 @@ and 1,024 for level 1). For each axis with reciprocal direction d and position p
 * if d = 0 the axis is left out,
 * if d > 0 the distance to the boundary is n = S - (p mod S),
 * if d < 0 the distance to the boundary is n = (p mod S) + 1,
-* the axis term is t = ceil(n x |d| / 256).
+* the axis term is t = ceil(n x abs(d) / 256).
 
 ``r_skip`` is the minimum of the terms, saturated at 65,535. If all three directions are 0, ``r_skip`` is 65,535.
 The boundary is the first position outside the cell, so advancing the ray by ``r_skip`` always leaves the cell

@@ -28,3 +28,12 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(SVW_LIB)/place.tcl $(SVW_LIB)/scan_stitch.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(SVW_LIB)/cts_pre.tcl $(SVW_LIB)/cts_post.tcl $(SVW_SDC)
 
 $(LOG_DIR)/6_report.log: $(SVW_LIB)/final_pre.tcl
+
+# A frozen netlist skips synthesis, which then writes no checkpoint. Give
+# the checkpoint the netlist's time, so that the next make starts at the
+# first stage that is really out of date.
+ifneq ($(SYNTH_NETLIST_FILES),)
+$(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_NETLIST_FILES)
+	mkdir -p $(RESULTS_DIR)
+	touch -r $< $@
+endif

@@ -55,7 +55,7 @@ Not run: clock tree, routing, extraction and the sign-off timing check. The figu
 models of the twelve macros, so they are estimates.
 
 4. Run 4: after the reset of the one-bit controls
-================================================
+=================================================
 
 The RTL of commit 384c965 (Icarus rewrites and a reset on 26 one-bit result and request flops) was placed again in a
 separate build folder with 4 threads. Its report read::

@@ -20,4 +20,6 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 2      first placement, run 1      global place  -77.3      -0.08      -10.1      0.195     n/a    10,756      first placement record
 3      first placement, run 2      global place  -38.9      -0.90      -23.8      0.195     n/a    10,754      first placement record
 4      placement at 384c965        global place  -35.8      -1.80      -24.3      n/a       n/a    10,760      first placement record
+5      svw back end, 1696d46       global route  -50.1      -0.34      met        0         n/a    20,641      first back-end record
+6      svw_strip back end          global route  -24.2      -0.08      met        0         n/a    n/a         first back-end record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================

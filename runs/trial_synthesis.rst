@@ -2,9 +2,9 @@
 .. trial_synthesis.rst  Trial synthesis and the choice of K
 .. ============================================================================
 
-==========================================
+===========================================
 Run record: trial synthesis and choice of K
-==========================================
+===========================================
 
 1. Run
 ======

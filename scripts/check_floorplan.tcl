@@ -36,8 +36,12 @@ set strip_height $::env(SVW_STRIP_HEIGHT)
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
-verdict "near_square" [expr {$die_width <= 1.1 * $die_height}] \
-    [format "%.2f x %.2f um" $die_width $die_height]
+# The base outline is near square. The strip revision keeps its width and
+# lowers the north edge.
+verdict "near_square" [expr {$die_width <= 1.1 * $base_height}] \
+    [format "%.2f x %.2f um base outline" $die_width $base_height]
+verdict "outline_height" [expr {abs($die_height - $::env(SVW_DIE_HEIGHT)) < 1e-3}] \
+    [format "%.2f um against %s um" $die_height $::env(SVW_DIE_HEIGHT)]
 
 # Cells, taps and macros over the core
 set cell_area 0.0
@@ -222,33 +226,34 @@ verdict "pins" [expr {![llength $misplaced]}] "$counts; [llength $misplaced] mis
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Follow each chain from scan_in through SI and QN, across any buffers, to a
-# scan_out port
+# Follow each chain from scan_in through SI and QN, across any buffer tree
+# that repair put on a flop's output, to a scan_out port
 proc next_flop {net} {
-    set seen 0
-    while {$seen < 8} {
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return [list flop [$iterm getInst]]
+    set level [list $net]
+    for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return [list flop [$iterm getInst]]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    set forward [[$inst findITerm Y] getNet]
+                    if {$forward ne "NULL"} {
+                        lappend next $forward
+                    }
+                }
             }
         }
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return [list port [$bterm getName]]
-            }
-        }
-        set forward ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                set forward [[$inst findITerm Y] getNet]
-            }
-        }
-        if {$forward eq "" || $forward eq "NULL"} {
-            return {}
-        }
-        set net $forward
-        incr seen
+        set level $next
     }
     return {}
 }

@@ -1,21 +1,22 @@
 # ============================================================================
-# handoff.tcl  Liberty, LEF and SDC views of one corner
+# handoff.tcl  Liberty and LEF views of one corner
 # ============================================================================
 
 # One corner a session, because with several loaded the fast view takes the
 # slow clock-to-output and hides hold at the top.
-set corner $::env(CORNERS)
-set views  $::env(SVW_HANDOFF_DIR)
-set design $::env(DESIGN_NAME)
+set view_corner $::env(CORNERS)
+set views       $::env(SVW_HANDOFF_DIR)
+set design      $::env(DESIGN_NAME)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # ----------------------------------------------------------------------------
-# Constraints by mode
+# Functional constraints
 # ----------------------------------------------------------------------------
 # The mode's SDC as sign-off reads it, against the built tree. The port
 # drivers are left out of the timing view, because write_timing_model would
@@ -34,8 +35,8 @@ set_propagated_clock [all_clocks]
 # Views
 # ----------------------------------------------------------------------------
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $views/${design}_$corner.lib
+write_timing_model $views/${design}_$view_corner.lib
 
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -9,6 +9,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Port delays count from the register the mean arrival names, so the
