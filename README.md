@@ -45,8 +45,10 @@ the sign-off bench; mutants; the flow through global placement, whose setup slac
 
 Open:
 
-- Clock tree, routing, GDS, the strip revision, the pin comparison, hand-off views and the full sign-off run of both
-  levels. Their scripts are being written; no routed database exists.
+- Routing, GDS, hand-off views and the full sign-off run of both levels. Both outlines have reached global route with
+  no overflow (svw -50.1 ps, svw_strip -24.2 ps at SS, runs no. 5 and 6), but about 12,400 hold buffers were needed
+  against the plan's 2,000, and the clock-gate enable paths miss. No routed database or GDS exists yet, and RTL freeze
+  is not declared.
 - The locked throughput goal of 6.0 lane steps a cycle. Trial synthesis set K = 4 by the specification's sizing rule
   (59.0k cells at K = 4, 76.8k at K = 6), so the block sustains 4.0. The goal is listed in signoff/pending.
 - The locked `cells = 100000` is twice the specification's planned 50,000 cells (listed in signoff/pending).
