@@ -97,6 +97,11 @@ place-report: global-place
 
 STAGE ?= 3_3_place_gp
 
+# Demand over capacity of each routing cell, from a trial global route
+congestion-map:
+	$(call RUN,$(ROOT)/flow/lib/congestion_map.tcl)
+	convert $(WORK)/congestion.pgm -resize 480x480 -colors 16 $(WORK)/congestion.png
+
 layout-image:
 	SVW_STAGE=$(STAGE) $(call RUN,$(ROOT)/flow/lib/layout_image.tcl)
 

@@ -64,3 +64,9 @@ separate build folder with 4 threads. Its report read::
 
 The worst endpoints are still the touch-bank write controls behind ``m_req_ready``. Utilization is 49.0%. The layout
 picture ``runs/svw_place_gp.png`` is from this run.
+
+The congestion map of run 4 is ``runs/svw_congestion.png``, made by ``make congestion-map`` from a trial global route
+of the placed database (``flow/lib/congestion_map.tcl``). Each pixel is one routing cell, with brightness the demand
+over capacity on M2 to M7 and white at full use. The macros have no capacity and show white. The lane band runs at
+roughly half its capacity, with the densest parts at the west query logic and below the leaf pairs, and no routing
+cell outside the macros is full.
