@@ -196,57 +196,14 @@ foreach net [$block getNets] {
 }
 set own_count [dict size $touched]
 
-# A new cell changes the pin access of the cells beside it and in the rows
-# above and below, and a stale wire on such a pin stops the router later
-# with DRT-1231. Those cells' nets are rerouted too.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bin_width  [expr {4 * $dbu}]
-set reach_x    [expr {$dbu / 2}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-        dict lappend bins $row,$bin $inst
-    }
-}
-
-set neighbours [dict create]
-foreach inst $changed {
-    set box    [$inst getBBox]
-    set x_low  [expr {[$box xMin] - $reach_x}]
-    set x_high [expr {[$box xMax] + $reach_x}]
-    set y_low  [expr {[$box yMin] - $row_height}]
-    set y_high [expr {[$box yMax] + $row_height}]
-    for {set row [expr {$y_low / $row_height}]} {$row < $y_high / $row_height} {incr row} {
-        for {set bin [expr {$x_low / $bin_width}]} {$bin <= $x_high / $bin_width} {incr bin} {
-            if {![dict exists $bins $row,$bin]} {
-                continue
-            }
-            foreach other [dict get $bins $row,$bin] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
-                    [$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} {
-                    continue
-                }
-                dict set neighbours [$other getName] $other
-            }
-        }
-    }
-}
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-utl::info FLW 981 "[llength $changed] cells changed, [dict size $neighbours] cells beside them"
-utl::info FLW 984 "$own_count nets changed, [expr {[dict size $touched] - $own_count}] more beside them, to reroute"
+# Only these nets lose their wires. The neighbour rule of the second full run
+# (every net of the cells beside a changed one, 562 more nets for 68) left the
+# router 2,822 violations after its first pass. A stale wire that blocks a pin
+# stops the router with DRT-1231 during pin access, before any routing:
+# eco_route.tcl then lists that pin's net, and make runs the route again with
+# its wires removed as well.
+utl::info FLW 981 "[llength $changed] cells changed"
+utl::info FLW 984 "$own_count nets changed, to reroute"
 
 set report [open $::env(REPORTS_DIR)/eco_nets.txt w]
 dict for {name net} $touched {
