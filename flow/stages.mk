@@ -36,9 +36,12 @@ $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(SVW_LIB)/synth_names.tcl
 
 # A frozen netlist skips synthesis, which then writes no checkpoint. Give
 # the checkpoint the netlist's time, so that the next make starts at the
-# first stage that is really out of date.
+# first stage that is really out of date. The clock period file, made from
+# the SDC just before, takes the same time: left newer, it made every later
+# make of the strip revision start again from synthesis.
 ifneq ($(SYNTH_NETLIST_FILES),)
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_NETLIST_FILES)
 	mkdir -p $(RESULTS_DIR)
+	touch -r $< $(SDC_FILE_CLOCK_PERIOD)
 	touch -r $< $@
 endif
