@@ -24,8 +24,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 # Cells and nets before the repair
 # ----------------------------------------------------------------------------
+# A threshold-voltage swap keeps the cell's layout, so the state names the
+# master without its threshold suffix
 proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set master [regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] {_75t}]
+    return [list $master [$inst getLocation] [$inst getOrient]]
 }
 
 proc net_pins {net} {
@@ -125,12 +128,100 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The ECO mends the last few misses with as few new shapes as it can, since
+# every cell that changes its outline or pins costs wires that the router
+# must rip up around it. Sign-off of the second full run's routed base found
+# only slew misses (five nets, 25 pins at SS): four flop outputs with six to
+# nine loads and one macro clock feed wire. A larger driver mends such a net
+# without a new cell, so drivers are sized up first and repair_design then
+# buffers only what sizing could not mend.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
+# Load pins over their slew limit, read from the checker's own report
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The next larger cell of the same function, threshold voltage and family,
+# or "" if there is none
+proc larger_cell {lib_cell} {
+    set name [get_name $lib_cell]
+    if {![regexp {^(.*?)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $name -> family size variant vt]} {
+        return ""
+    }
+    set best ""
+    set best_area 0
+    set area [get_property $lib_cell area]
+    foreach other [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set other_name [get_name $other]
+        if {![regexp {^(.*?)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $other_name -> o_family o_size o_variant o_vt]} {
+            continue
+        }
+        if {$o_family ne $family || ![sta::equiv_cells $lib_cell $other]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $other_name]} {
+                set barred 1
+            }
+        }
+        if {$barred} {
+            continue
+        }
+        set other_area [get_property $other area]
+        if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+            set best $other
+            set best_area $other_area
+        }
+    }
+    return $best
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [slew_violators] {
+        set pin_object [get_pins -quiet $pin]
+        if {$pin_object eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin_object]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+        set inst [get_cells $name]
+        set larger [larger_cell [get_lib_cells -of_objects $inst]]
+        if {$larger ne ""} {
+            utl::info FLW 985 "$name: [get_name [get_lib_cells -of_objects $inst]] to [get_name $larger]"
+            replace_cell $inst $larger
+            incr sized
+        }
+    }
+    if {!$sized} {
+        break
+    }
+}
+
+# What sizing left, buffered
+repair_design -slew_margin 0 -cap_margin 0
 
 # Setup misses left by the route, with no margin and no cloning or buffer
 # removal, so that few cells change
@@ -140,6 +231,8 @@ repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -ve
 # extracted here, so the margin covers only the gap to sign-off's extraction
 # (2.5 ps in the first full run), not the flow's estimates.
 repair_timing -hold -hold_margin $::env(SVW_ECO_HOLD_MARGIN) -verbose
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -152,7 +245,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
         continue
     }
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[lindex [dict get $before $name] 0] eq [lindex [cell_state $inst] 0]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -196,14 +289,70 @@ foreach net [$block getNets] {
 }
 set own_count [dict size $touched]
 
-# Only these nets lose their wires. The neighbour rule of the second full run
-# (every net of the cells beside a changed one, 562 more nets for 68) left the
-# router 2,822 violations after its first pass. A stale wire that blocks a pin
-# stops the router with DRT-1231 during pin access, before any routing:
-# eco_route.tcl then lists that pin's net, and make runs the route again with
-# its wires removed as well.
+# A kept wire that crosses a changed cell on M1, V1 or M2 blocks that cell's
+# pin access: in the attempt without this rule, 718 spacing markers on M1
+# and M2 stayed after the router's second pass. Such wires lose their routes
+# too. A stale wire on a pin elsewhere stops the router with DRT-1231 during
+# pin access, before any routing: eco_route.tcl then lists that pin's net,
+# and make runs the route again with its wires removed as well.
+set reach [expr {$dbu / 10}]
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+}
+set near_reach [expr {20 * $dbu}]
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing   0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    # Only nets with a pin within 20 um of a changed cell are read
+    set near {}
+    foreach iterm [$net getITerms] {
+        set location [[$iterm getInst] getLocation]
+        foreach box $boxes {
+            if {abs([lindex $location 0] - [lindex $box 0]) < $near_reach &&
+                abs([lindex $location 1] - [lindex $box 1]) < $near_reach} {
+                lappend near $box
+            }
+        }
+    }
+    if {![llength $near]} {
+        continue
+    }
+    set hit 0
+    $path_itr begin [$net getWire]
+    while {!$hit && [$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2}} {
+                continue
+            }
+            foreach box [lsort -unique $near] {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 &&
+                    [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] $net
+        incr crossing
+    }
+}
 utl::info FLW 981 "[llength $changed] cells changed"
-utl::info FLW 984 "$own_count nets changed, to reroute"
+utl::info FLW 984 "$own_count nets changed and $crossing nets crossing them on M1 to M2, to reroute"
 
 set report [open $::env(REPORTS_DIR)/eco_nets.txt w]
 dict for {name net} $touched {
