@@ -54,12 +54,16 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Output ports far from their drivers
+# Output ports far from their drivers, or driven by logic
 # ----------------------------------------------------------------------------
 # A port's register can sit in its unit 100 um or more from the pin, and the
 # wire then breaks the slew limit at the pin, which repair_design leaves. A
 # string of buffers at most 50 um apart is laid from the driver to the pin,
-# and the port keeps its own net.
+# and the port keeps its own net. A port whose net also feeds logic gets one
+# buffer at its pin: the stitcher ends each chain on a flop beside its
+# scan_out pin and connects the pin to that flop's output, which also feeds
+# its functional loads, and sign-off of the second full run's base found the
+# eight scan_out ports meeting logic with no buffer between.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu         [$block getDbUnitsPerMicron]
 set reach       50.0
@@ -82,9 +86,11 @@ foreach bterm [$block getBTerms] {
     set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 300)}]
     set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
     set count [expr {int(ceil($distance / $reach))}]
-    if {$count < 2} {
+    set shared [expr {[llength [$net getITerms]] > 1}]
+    if {$count < 2 && !$shared} {
         continue
     }
+    set count [expr {max($count, 1)}]
 
     # The driver and any other loads move to a net of their own
     set previous [odb::dbNet_create $block "eco_port_net_$index"]
