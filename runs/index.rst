@@ -27,10 +27,14 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 9      svw, flow 2563d42           global route  -8.4       -0.009     +11.0      0         n/a    n/a         second full run record
 10     svw_strip, flow 2563d42     global route  -6.8       -0.008     +11.4      0         n/a    n/a         second full run record
 11     svw, flow 2563d42           final report  +11.6      0          -3.9       0         n/a    12,048      second full run record
+12     svw, flow 2563d42           sign-off      +12.1      0          +0.4       0         0      11,880      second run sign-off record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
 hold column is the functional mode at FF. The DRC column counts the kit deck's markers beyond a stock block's.
+
+Row 12 is sign-off's own run on the routed base of row 11, before the ECO stage, with the configuration's database
+paths pointed at the flow's routed database; it was not recorded (second run sign-off record, section 1).
 
 Row 11 is the flow's final report on the routed base outline, with its own extraction. In rows 9 and 10 the worst
 setup path is ``rst_n``, which the flow times with the port budget and sign-off by its
