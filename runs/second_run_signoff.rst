@@ -62,7 +62,7 @@ misses left are:
   ``_3``). An own probe (flop clock arrivals with the flow's extraction) read them 54 to 87 ps after the mean of
   1,336 port registers that it found. Each such leaf adds one buffer stage and its wire to the branch, and the gate
   balancing of the tree step works on the mean of the gate's flops, which hides a late minority. This is a fault
-  of the tree step (flow/lib/cts_post.tcl), to be fixed there in the next full run; the ECO does not touch the tree.
+  of the tree step (flow/lib/cts_post.tcl), to be fixed there; the ECO does not touch the tree.
 
 Hold at FF is met by 0.4 ps only, so the ECO's hold margin of 5 ps is kept.
 
@@ -101,3 +101,25 @@ Every pass of the detailed router over this database takes 43 to 46 minutes on 8
 change: the router reads the guides of all nets and assigns tracks to all of them before its first pass (393,595
 vertical and 288,393 horizontal wires, against 393,590 and 288,392 in the base's own route), and each of its first
 passes visits the whole die. An ECO of this block therefore costs at least one hour.
+
+4. Fixes at the cause, tried for the next full run
+=================================================
+
+Three changes were written on the branch ``next-run`` (commit 4cc4e96), outside the flow that built this run:
+
+- a slew margin of 10% in the flow's repair (``SLEW_MARGIN``), for the five nets;
+- a buffer of its own between each chain's last flop and its ``scan_out`` port, made by the stitcher;
+- a pass of the tree step that moves the buffer of a leaf carrying a late port register up its own branch, never
+  above its clock gate.
+
+Only the third was run, through the tree stage alone on a copy of this run's placed database (4 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0971] 1867 port registers, mean clock arrival 439.1 ps, 29 leaves with one over 25 ps
+   [INFO FLW-0973] Port registers: 6 leaf buffers moved, worst now 55.1 ps from the mean, 273 over 25 ps
+
+It found 1,867 port registers (sign-off counts 1,907) but left 273 of them more than 25 ps from their mean, worst
+55.1 ps in the flow's estimate. The count before the pass was not printed, so its gain is not known. A moved buffer
+loads the gate's upper net, which delays every other leaf below it, and the pass does not count that. It is not in
+the flow.

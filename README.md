@@ -17,73 +17,77 @@ west edge and result pins on the east edge. The strip revision is in runs/svw_st
 
 ## Targets and results
 
-The RTL is frozen at commit 574d60f. Figures come from the first full run of both levels (runs/first_full_run.rst,
-runs 7 and 8 of runs/index.rst, flow of commit 09473cf), from `signoff run` on each routed database. The design is
-**not signed off**: each level's sign-off run ended FAIL, and the misses are listed in signoff/pending.
+The RTL is frozen at commit 574d60f. The design is **not signed off**: no level has a recorded sign-off run of its
+handed-over (ECO) database yet, and the misses are listed in signoff/pending.
 
-| Target | Specification | svw | svw_strip |
+The svw column comes from `signoff run` on the base outline's routed database of the second full run (flow of commit
+2563d42, before the ECO stage; runs/second_run_signoff.rst, run 12 of runs/index.rst). That run was made with the
+configuration's database paths pointed at the flow's routed database, so it is a measurement and not a recorded
+sign-off. The svw_strip column is still the first full run's sign-off (runs/first_full_run.rst, run 8, flow of commit
+09473cf), since the strip revision of the second run has not been routed.
+
+| Target | Specification | svw, second full run, routed base | svw_strip, first full run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | -0.9 ps (4 endpoints) | +6.7 ps |
-| Hold at FF, 8 ps uncertainty | met | -2.5 ps (5 endpoints) | -3.0 ps (2 endpoints) |
-| Scan shift clock | 10 ns | setup met; hold -44 ps at rst_n, exception since added | setup met, hold -3.0 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | +12.1 ps | +6.7 ps |
+| Hold at FF, 8 ps uncertainty | met | +0.4 ps | -3.0 ps (2 endpoints) |
+| Scan shift clock | 10 ns | setup +5.0 ns, hold +0.4 ps | setup met, hold -3.0 ps |
 | Throughput, conflict-free beats | K lane steps a cycle; locked goal 4.0 | 4.000 at K = 4 | same netlist |
 | Latency | at most 14, identical for every beat | 12 on every result beat | same netlist |
-| Cells | about 50,000 | 72,457 mapped, 86,018 placed with taps, tree and repair | 84,634 placed |
-| Utilization after global placement | 49% and 55% | 49.2% (51.6% routed) | 55.5% (57.5% routed) |
-| SLVT share | at most 28% of cells | 6.8% | 6.2% |
+| Cells | about 50,000 | 73,003 mapped, 81,064 placed with taps, tree and repair | 84,634 placed |
+| Utilization | 49% and 55% after global placement | 49.3% after global placement, 51.8% routed | 55.5% (57.5% routed) |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | held | held |
-| Static IR drop | 3% per rail | 1.90% (13.3 mV) | 1.79% (12.5 mV) |
-| Power, workload at TT | estimate | 112.8 mW (72.5 mW macros) | 112.3 mW |
-| DRC | no error beyond a stock block's | 27 (M6.W.2 over the macros) | 18 (M6.W.2) |
-| Routing (router's checker, opens, shorts) | no marker | pass, run alone after the full run | pass, run alone |
+| Static IR drop | 3% per rail | 2.18% (15.3 mV) | 1.79% (12.5 mV) |
+| Power, workload at TT | estimate | 112.6 mW (72.5 mW macros) | 112.3 mW |
+| Clock-pin slew at TT | 60 ps | 49.6 ps | 76.4 ps (65 flops over) |
+| Port-register skew | 44.4 ps | **82.2 ps at SS, 33 of 1,907 over** | met |
+| Pin slew at SS | 200 ps | **24 pins over on five nets, worst 210.6 ps** | 17 pins over, worst 209.4 ps |
+| Port buffers | every port buffered | **8 scan_out ports meet logic unbuffered** | met |
+| DRC | no error beyond a stock block's | 0 | 18 (M6.W.2) |
+| Routing (router's checker, opens, shorts) | no marker | pass | pass, run alone |
 | LVS | clean | pass | pass |
+| Register correspondence with the RTL | every register | pass | 1,962 of 12,166 unmatched |
 | Equivalence, frozen netlist | strip equal to base scan netlist | | equiv and frozen pass |
-| Pins of the two revisions | west, east, south equal; north order and x | pass (803 west, 425 east, 20 south, 219 north) | |
-| Scan | full scan, eight chains | 8 chains of 1,553 or 1,554; shift simulation passes on the routed netlist | same chains |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | |
+| Pins of the two revisions | west, east, south equal; north order and x | pass on the first run's databases | |
+| Scan | full scan, eight chains | 8 chains of 1,553 or 1,554 | same chains |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | |
 | Coverage | 90% of lines and branches | 100% and 100% | |
-| Control outputs after reset | none unknown | none unknown | |
 
 ## What is closed and what is open
-
-The figures above are the last sign-off results, from the first full run. A second full run with the flow of commit
-2563d42 (runs/second_full_run.rst, runs 9 and 10 of runs/index.rst) carries a fix at the cause of each class of miss
-and has reached global route on both levels with no overflow, +11 ps of hold and every setup endpoint within 0.5 ps
-except `rst_n` (which the flow times more strictly than sign-off). The base outline then routed to zero violations
-(3 h 54 min, against 71 min in the first run), and the flow's final report gives +11.6 ps of setup and -3.9 ps of
-hold. Its ECO stage was still routing, and the strip revision had not been routed, when these figures were written
-(commit of this README), so no fix below is signed off yet.
 
 Closed: the interface specification, implementation plan and review table (doc/); the Murphi models of the fill
 protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench
 of eleven runs, with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
 cell ceiling; both levels synthesised, scan-stitched, placed, clock-tree built, routed to zero router violations and
-written to GDS by `make` (first full run); the pin comparison of the two routed revisions; the project's own scan shift
-simulation, target checks and four-state reset simulation, each with a broken input that must fail.
+written to GDS by `make` (first full run); the pin comparison of the two routed revisions (first full run); the
+project's own scan shift simulation, target checks and four-state reset simulation, each with a broken input that must
+fail.
 
-Fixed in the flow, waiting for sign-off on the second full run (each still stands in signoff/pending with the first
-run's figure):
-
-- DRC: the macro grid's M5-to-M8 stacks now have eight cut rows, 0.614 um tall on M6, and a GDS of each new floorplan
-  has no M6.W.2 marker (238 and 253 before).
-- Register correspondence: synthesis keeps the names of unpacked-array flops, and a stitched netlist pairs all 12,453
-  registers with the RTL.
-- Output and scan-enable slew: output registers are held at their pins (2.7 um at most), chains end beside their
-  `scan_out` pins, and `scan_en` drives a planned five-level buffer tree.
-- Clocks: leaves split and restrung, gate groups balanced and the SRAMs fed ahead of the flops (plan, section 4.1).
-  The worst clock-pin slew at SS fell from 130 to 63 ps in the flow's estimate.
-- Slack: the flow's hold margin is 12 ps, the ECO stage repairs setup, slew and hold on the routed database, and the
-  flow no longer times `scan_en` at the core period.
+Closed at their cause by the second full run, on the base outline (sign-off before the ECO, section 2 of its record):
+DRC (M6.W.2 over the macros, 27 markers before, now none), register correspondence with the RTL, setup and hold in both
+modes, the scan-enable fanout and the clock-pin slew (80.0 ps before, 49.6 ps now).
 
 Open:
 
-- The ECO stage (flow/lib/eco.tcl and eco_route.tcl) is now part of `make svw` and `make svw_strip`, but it has not yet
-  run to completion on this flow. On the routed base it mended 12 slew misses and added 7 hold buffers, but it rewires
-  562 neighbouring nets besides the 68 it changed, and its route had 2,822 violations after the first iteration.
-- The second run's detailed route took three times as long as the first; the cause was not found.
+- svw: pin slew at SS on five nets and the eight unbuffered `scan_out` ports. The ECO stage now sizes the drivers up
+  and buffers the ports (it mends every slew miss in its own view), but its detailed route has not converged: 260
+  spacing markers on M1 and about 460 on M2 stay after the router's first passes, in every form tried, and they do not
+  lie at the changed cells (runs/second_run_signoff.rst, section 3). Their fix at the cause, for the next full run, is
+  a slew margin of 10% in the flow's repair and a buffer that the stitcher puts between each chain's last flop and its
+  `scan_out` port; both are written on the branch `next-run` and have not been run yet.
+- svw: port-register skew, 33 of 1,907 registers up to 82 ps late at SS, on split and restrung leaves below the age-0
+  gates. A pass of the tree step that moves such a leaf's buffer up its own branch was tried at the tree stage (branch
+  `next-run`): it found 1,867 port registers and moved 6 leaf buffers, but 273 port registers were still more than
+  25 ps from their mean afterwards (worst 55.1 ps in the flow's estimate; the count before the pass was not printed),
+  so the pass is not in the flow and the miss has no fix yet.
+- svw_strip: the second full run stopped after global route; its detailed route (about 4 h, 35 GB) was not run, so the
+  strip revision still stands at the first run's figures.
+- Each pass of the detailed router takes 43 to 48 minutes on this block, three times the first run's, and the cause is
+  not found. A full `make signoff` of both levels from a clean checkout therefore takes longer than a working session,
+  which the release run of 1.0 needs.
 - The flow counts the 400 ps input budget and the reference register's clock arrival into the one-period bound of
-  `rst_n`, which leaves it 7 to 8 ps short at global route; sign-off times that bound alone. The constraint was not
-  changed during the run, because every stage depends on it.
+  `rst_n`, which leaves it 7 to 8 ps short at global route; sign-off times that bound alone and passes it.
+- A change to flow/common.mk does not by itself restart the flow, because the stages list only the level's
+  configuration file as their prerequisite; after such a change the stage that reads the variable is made again by hand.
 - Hold cells: 4,356 and 4,415 by global route in the second run, against the plan's 2,000.
 - The macros are clocked 10 to 90 ps (base) and 24 to 61 ps (strip) ahead of the flops' mean, against the plan's 40.
 - `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted (found by
