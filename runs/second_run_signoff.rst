@@ -97,6 +97,13 @@ need their access, and the third form reroutes such nets with the changed ones. 
 out the same in number, so they do not come from the changed cells. On this database its sizing pass took the three SDFHx1 flops to SDFHx2, the SDFHx2 to SDFHx3 and the macro clock
 feed from BUFx12 to BUFx24, which mended every slew miss in the flow's own view, so repair_design added no buffer.
 
+The markers were then read: the third form's placed database was routed alone for two passes with the router's report
+written (1 h 31 min on 8 threads). Of its 732 markers, 718 are spacing on M1 and M2, and 717 involve a clock net, in
+635 cases against VDD or VSS. They are the gated clocks' upper nets (``clknet_0_u_query.g_payload[k].u_gate_ageN``),
+which carry the tree builder's non-default rule of double spacing; the router holds their wires to that rule against
+the rails and does not mend them. The ECO stage now takes the rule off every net before its route (commit of this
+record); the wires keep the spacing they were routed with.
+
 Every pass of the detailed router over this database takes 43 to 46 minutes on 8 threads, whatever the size of the
 change: the router reads the guides of all nets and assigns tracks to all of them before its first pass (393,595
 vertical and 288,393 horizontal wires, against 393,590 and 288,392 in the base's own route), and each of its first
