@@ -101,8 +101,14 @@ The markers were then read: the third form's placed database was routed alone fo
 written (1 h 31 min on 8 threads). Of its 732 markers, 718 are spacing on M1 and M2, and 717 involve a clock net, in
 635 cases against VDD or VSS. They are the gated clocks' upper nets (``clknet_0_u_query.g_payload[k].u_gate_ageN``),
 which carry the tree builder's non-default rule of double spacing; the router holds their wires to that rule against
-the rails and does not mend them. The ECO stage now takes the rule off every net before its route (commit of this
-record); the wires keep the spacing they were routed with.
+the rails and does not mend them. The ECO stage now takes the rule off every net before its route (commit 5af83a5);
+the wires keep the spacing they were routed with.
+
+That fourth form took the rule off 237 clock nets. Its router's first pass ended with 288 violations (none on M1, 6
+spacing on M2), against 990 for the third form, and took 17 min 52 s (2 h 10 min of CPU) against 42 min 34 s
+(5 h 24 min). The rule therefore also explains most of the slow passes: the tree builder gives every gate's subtree
+its own rule (116 rules on this block), and the router spends most of its time holding those nets to them. Building
+the tree without the rule (or taking it off before the route) is the next full run's first change.
 
 Every pass of the detailed router over this database takes 43 to 46 minutes on 8 threads, whatever the size of the
 change: the router reads the guides of all nets and assigns tracks to all of them before its first pass (393,595

@@ -72,8 +72,9 @@ Open:
   and buffers the ports (it mends every slew miss in its own view), but its detailed route has not converged: 260
   spacing markers on M1 and about 460 on M2 stay after the router's first passes, in every form tried. The router's
   report shows them on the gated clocks' upper nets, which carry the tree builder's double-spacing rule, against the
-  rails; the ECO stage now takes that rule off before its route, and that form has not finished a run yet
-  (runs/second_run_signoff.rst, section 3). Their fix at the cause, for the next full run, is
+  rails; the ECO stage now takes that rule off before its route. In that form the router's first pass left 288
+  violations (none on M1) in 18 minutes, against 990 in 43 minutes before; its run had not finished when this was
+  written (runs/second_run_signoff.rst, section 3). Their fix at the cause, for the next full run, is
   a slew margin of 10% in the flow's repair and a buffer that the stitcher puts between each chain's last flop and its
   `scan_out` port; both are written on the branch `next-run` and have not been run yet.
 - svw: port-register skew, 33 of 1,907 registers up to 82 ps late at SS, on split and restrung leaves below the age-0
@@ -83,8 +84,9 @@ Open:
   so the pass is not in the flow and the miss has no fix yet.
 - svw_strip: the second full run stopped after global route; its detailed route (about 4 h, 35 GB) was not run, so the
   strip revision still stands at the first run's figures.
-- Each pass of the detailed router takes 43 to 48 minutes on this block, three times the first run's, and the cause is
-  not found. A full `make signoff` of both levels from a clean checkout therefore takes longer than a working session,
+- Each pass of the detailed router took 43 to 48 minutes on this block, three times the first run's. The tree
+  builder's double-spacing rule on 237 clock nets (116 rules) is the likely cause: without it the ECO's first pass took
+  18 minutes. The flow still builds the tree with the rule. A full `make signoff` of both levels from a clean checkout therefore takes longer than a working session,
   which the release run of 1.0 needs.
 - The flow counts the 400 ps input budget and the reference register's clock arrival into the one-period bound of
   `rst_n`, which leaves it 7 to 8 ps short at global route; sign-off times that bound alone and passes it.
