@@ -53,6 +53,14 @@ foreach net [$block getNets] {
     }
 }
 
+# The incremental global route starts before the first edit, so that it
+# routes the port buffers' new nets too: started after them, it left those
+# nets without guides, and the detailed route ended with unrouted nets.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+remove_fillers
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Output ports far from their drivers, or driven by logic
 # ----------------------------------------------------------------------------
@@ -141,10 +149,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # nine loads and one macro clock feed wire. A larger driver mends such a net
 # without a new cell, so drivers are sized up first and repair_design then
 # buffers only what sizing could not mend.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-remove_fillers
-global_route -start_incremental
 
 # Load pins over their slew limit, read from the checker's own report
 proc slew_violators {} {
@@ -386,6 +390,20 @@ foreach net [$block getNets] {
 utl::info FLW 986 "$cleared clock nets lose the tree's non-default rule"
 
 global_route -end_incremental
+
+# Every net that joins two pins or more needs guides for the router
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    utl::error FLW 987 "[llength $unguided] nets without wires or guides: [lrange $unguided 0 9]"
+}
 
 # ----------------------------------------------------------------------------
 # Placed database for the route

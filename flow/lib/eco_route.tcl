@@ -82,6 +82,7 @@ if {$violations > 0} {
     utl::error FLW 993 "$violations router violations after the route"
 }
 if {![design_is_routed]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     utl::error FLW 994 "Unrouted nets after the route"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
