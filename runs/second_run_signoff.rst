@@ -110,6 +110,13 @@ spacing on M2), against 990 for the third form, and took 17 min 52 s (2 h 10 min
 its own rule (116 rules on this block), and the router spends most of its time holding those nets to them. Building
 the tree without the rule (or taking it off before the route) is the next full run's first change.
 
+The fourth form's route reached 0 violations after four passes (288, 14, 7, 0) in 37 min 29 s on 8 threads, peak
+32.5 GB, but the stage stopped on unrouted nets. The port buffers' new nets had been made before the incremental
+global route started, so they got no guides and the detailed route left them open; the routed database was not
+written. The fifth form (commit 4e41c3d) starts the incremental global route before the first edit, stops before
+the route on any net without wires or guides, and writes an unrouted result for reading. It was started at 22:11 and
+had not finished when this record was written.
+
 Every pass of the detailed router over this database takes 43 to 46 minutes on 8 threads, whatever the size of the
 change: the router reads the guides of all nets and assigns tracks to all of them before its first pass (393,595
 vertical and 288,393 horizontal wires, against 393,590 and 288,392 in the base's own route), and each of its first
