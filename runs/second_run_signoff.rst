@@ -114,8 +114,10 @@ The fourth form's route reached 0 violations after four passes (288, 14, 7, 0) i
 32.5 GB, but the stage stopped on unrouted nets. The port buffers' new nets had been made before the incremental
 global route started, so they got no guides and the detailed route left them open; the routed database was not
 written. The fifth form (commit 4e41c3d) starts the incremental global route before the first edit, stops before
-the route on any net without wires or guides, and writes an unrouted result for reading. It was started at 22:11 and
-had not finished when this record was written.
+the route on any net without wires or guides, and writes an unrouted result for reading. It was started at 22:11: every net had
+guides, the route reached 0 violations in four passes (269, 13, 7, 0), and the stage wrote its filled database
+(``eco/6_1_fill.odb``); the final report and GDS were being written when this record was made, and sign-off of this
+database has not been run.
 
 Every pass of the detailed router over this database takes 43 to 46 minutes on 8 threads, whatever the size of the
 change: the router reads the guides of all nets and assigns tracks to all of them before its first pass (393,595

@@ -73,8 +73,9 @@ Open:
   spacing markers on M1 and about 460 on M2 stay after the router's first passes, in every form tried. The router's
   report shows them on the gated clocks' upper nets, which carry the tree builder's double-spacing rule, against the
   rails; the ECO stage now takes that rule off before its route. In that form the route reached 0 violations in four
-  passes and 37 minutes, but left the port buffers' new nets open, since they had no guides; the next form routes them
-  and had not finished when this was written (runs/second_run_signoff.rst, section 3). Their fix at the cause, for the next full run, is
+  passes and 37 minutes, but left the port buffers' new nets open, since they had no guides; the next form routes
+  them: its route reached 0 violations and the stage wrote its database, which has not been through sign-off yet
+  (runs/second_run_signoff.rst, section 3). Their fix at the cause, for the next full run, is
   a slew margin of 10% in the flow's repair and a buffer that the stitcher puts between each chain's last flop and its
   `scan_out` port; both are written on the branch `next-run` and have not been run yet.
 - svw: port-register skew, 33 of 1,907 registers up to 82 ps late at SS, on split and restrung leaves below the age-0
