@@ -111,6 +111,17 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 12
 export CTS_CLUSTER_DIAMETER = 16
 
+# The flow's default arguments with these settings, and no non-default rule.
+# The builder gave every gate's subtree a rule of double spacing (116 rules
+# on 237 nets), which the detailed router held against the rails: 717 of its
+# 732 stuck markers in the second run's ECO, and a first pass of 43 minutes
+# against 18 without the rule (second run sign-off record, section 3).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {$(CTS_BUF_LIST)} \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -apply_ndr none
+
 # Own clock buffer of each SRAM, and how far ahead of the flops' mean
 # arrival it clocks the macro (ps)
 export SVW_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
@@ -119,6 +130,14 @@ export SVW_MACRO_CLOCK_LEAD   = 40
 # Largest offset of a clock gate's flops from the flops' mean arrival (ps)
 export SVW_GATE_TOLERANCE = 10
 export SVW_GATE_REACH     = 30
+
+# Largest offset of a port register from the port registers' mean arrival
+# (ps), against sign-off's 5% of the period (44.4 ps); how far (um) and onto
+# nets of how many sinks such a register may move
+export SVW_PORT_TOLERANCE = 20
+export SVW_PORT_REACH     = 30
+export SVW_PORT_FANOUT    = 16
+export SVW_PORT_FEED_BUFFER = BUFx12_ASAP7_75t_L
 
 # Clock leaves spanning more than this half perimeter (um) are split, each
 # half on a buffer of this type

@@ -26,7 +26,8 @@ $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(SVW_LIB)/pdn.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(SVW_LIB)/place.tcl $(SVW_LIB)/scan_stitch.tcl \
                                   $(SVW_LIB)/scan_enable.tcl $(SVW_LIB)/supply_connect.tcl
 
-$(RESULTS_DIR)/4_1_cts.odb: $(SVW_LIB)/cts_pre.tcl $(SVW_LIB)/cts_post.tcl $(SVW_SDC)
+$(RESULTS_DIR)/4_1_cts.odb: $(SVW_LIB)/cts_pre.tcl $(SVW_LIB)/cts_post.tcl $(SVW_LIB)/clock_ports.tcl \
+                             $(SVW_SDC)
 
 $(RESULTS_DIR)/5_1_grt.odb: $(SVW_LIB)/grt_pre.tcl
 

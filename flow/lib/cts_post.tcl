@@ -457,6 +457,58 @@ foreach entry $macros {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Each register on a port path more than SVW_PORT_TOLERANCE from the port
+# registers' mean arrival moves to a clock net of its own branch (the same
+# clock gate, or the ungated tree) within SVW_PORT_REACH that cancels the
+# error, onto nets of fewer than SVW_PORT_FANOUT sinks (clock_ports.tcl).
+source $::env(SVW_LIB)/clock_ports.tcl
+
+set port_flops [svw_ports::registers]
+set tolerance  $::env(SVW_PORT_TOLERANCE)
+estimate_parasitics -placement
+set flop_mean [svw_ports::mean_flop_arrival $block]
+lassign [svw_ports::spread $port_flops $flop_mean $tolerance] worst port_mean over
+utl::info FLW 971 "[llength $port_flops] port registers, mean [format %.1f $port_mean] ps\
+ ([format %+.1f [expr {$port_mean - $flop_mean}]] ps from the flops), worst [format %+.1f [expr {$worst + $flop_mean - $port_mean}]] ps from it"
+# Two rounds: clock nets whose port registers are off on average get a feed
+# buffer from an earlier or later net of their branch, then single
+# registers move; a pass of moves that leaves the worst register further
+# off is undone as a whole.
+foreach round {1} {
+    set feeds [svw_ports::feed_leaves $block $port_flops $port_mean $tolerance \
+                   [[ord::get_db] findMaster $::env(SVW_PORT_FEED_BUFFER)]]
+    set idle  [svw_ports::remove_idle_buffers $block]
+    estimate_parasitics -placement
+    lassign [svw_ports::spread $port_flops $port_mean $tolerance] worst port_mean over
+    utl::info FLW 974 "Port registers, round $round: $feeds clock nets fed, $idle idle buffers removed,\
+ worst [format %+.1f $worst] ps from the mean, $over over $tolerance ps"
+    foreach pass {1 2} {
+        set moves [svw_ports::move_pass $block $port_flops $port_mean $tolerance \
+                       $::env(SVW_PORT_REACH) $::env(SVW_PORT_FANOUT)]
+        estimate_parasitics -placement
+        set kept [svw_ports::keep_better $moves $port_mean]
+        estimate_parasitics -placement
+        lassign [svw_ports::spread $port_flops $port_mean $tolerance] after after_mean after_over
+        if {abs($after) > abs($worst)} {
+            svw_ports::undo $kept
+            estimate_parasitics -placement
+            utl::info FLW 972 "Port registers, round $round, pass $pass: [llength $kept] moves undone,\
+ worst would be [format %+.1f $after] ps"
+            break
+        }
+        lassign [list $after $after_mean $after_over] worst port_mean over
+        utl::info FLW 972 "Port registers, round $round, pass $pass: [llength $kept] of [llength $moves] moves kept,\
+ worst [format %+.1f $worst] ps from the mean, $over over $tolerance ps"
+    }
+}
+set flop_mean [svw_ports::mean_flop_arrival $block]
+lassign [svw_ports::spread $port_flops $port_mean $tolerance] worst port_mean over
+utl::info FLW 973 "Port registers: mean [format %.1f $port_mean] ps, flops [format %.1f $flop_mean] ps,\
+ worst [format %+.1f $worst] ps from the port mean, $over over $tolerance ps"
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 source $::env(SVW_SDC)
