@@ -381,6 +381,101 @@ namespace eval svw_ports {
         return [llength $feeds]
     }
 
+    # Clock gates whose port registers are more than tolerance off the mean
+    # on average get a feed buffer in front of their clock pin, beside the
+    # driver of an ungated tree net chosen for the arrival that cancels the
+    # error: the gate balance of the tree step looks only within reach of
+    # the gate and on the mean of all its flops. Three passes measure each
+    # gate, move its feed by the error measured and keep the best source.
+    # Returns the number of gates fed.
+    proc feed_gates {block flops mean tolerance master} {
+        variable feed_count
+        set dbu    [$block getDbUnitsPerMicron]
+        set groups [dict create]
+        foreach flop $flops {
+            set pin [$flop findITerm CLK]
+            if {[$pin getNet] eq "NULL"} {
+                continue
+            }
+            set root   [branch_root [$pin getNet]]
+            set driver [$root getFirstOutput]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            dict lappend groups [[$driver getInst] getName] $pin
+        }
+        proc group_mean {pins} {
+            set sum 0.0
+            foreach pin $pins {
+                set sum [expr {$sum + [arrival $pin]}]
+            }
+            return [expr {$sum / [llength $pins]}]
+        }
+        set skip [dict create]
+        foreach net [$block getNets] {
+            if {[string match port_clock_wire_* [$net getName]]} {
+                dict set skip [$net getName] 1
+            }
+        }
+        set fed {}
+        dict for {name pins} $groups {
+            set gate  [$block findInst $name]
+            set error [expr {[group_mean $pins] - $mean}]
+            set clock [$gate findITerm CLK]
+            set first [$clock getNet]
+            if {abs($error) <= $tolerance || $first eq "NULL" || [$first getFirstOutput] eq "NULL"} {
+                continue
+            }
+            set root [branch_root $first]
+            lassign [centre [$gate getBBox]] x y
+            set feed [odb::dbInst_create $block $master "port_clock_feed_$feed_count"]
+            set wire [odb::dbNet_create $block "port_clock_wire_$feed_count"]
+            incr feed_count
+            $wire setSigType CLOCK
+            dict set skip [$wire getName] 1
+            set wanted [expr {[arrival $clock] - $error}]
+            $clock disconnect
+            $clock connect $wire
+            [$feed findITerm Y] connect $wire
+            $feed setPlacementStatus PLACED
+            set source [pick [sources $root $skip] $x $y $wanted 20.0 $dbu]
+            feed_from $feed $source
+            lappend fed [list $gate $pins $feed $root $x $y]
+        }
+        global_connect
+
+        set best [dict create]
+        foreach pass {1 2 3} {
+            estimate_parasitics -placement
+            foreach entry $fed {
+                lassign $entry gate pins feed root x y
+                set group  [group_mean $pins]
+                set error  [expr {$group - $mean}]
+                set source [[$feed findITerm A] getNet]
+                set driver_pin [$source getFirstOutput]
+                lassign [centre [[$driver_pin getInst] getBBox]] source_x source_y
+                set record [list $source [arrival $driver_pin] $source_x $source_y]
+                if {![dict exists $best $feed] || abs($error) < abs([lindex [dict get $best $feed] 1])} {
+                    dict set best $feed [list $record $error]
+                }
+                if {abs($error) <= $tolerance / 2.0} {
+                    continue
+                }
+                set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
+                set offset   [expr {$group - [lindex $record 1] - 0.2 * $distance}]
+                set choice   [pick [sources $root $skip] $x $y $mean $offset $dbu]
+                if {$choice ne ""} {
+                    feed_from $feed $choice
+                }
+            }
+        }
+        foreach entry $fed {
+            lassign $entry gate pins feed
+            feed_from $feed [lindex [dict get $best $feed] 0]
+        }
+        return [llength $fed]
+    }
+
     # Drivers of the nets that feeding left without load are removed, and
     # so upwards, with their nets
     variable old_inputs {}

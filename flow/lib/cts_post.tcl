@@ -476,6 +476,12 @@ utl::info FLW 971 "[llength $port_flops] port registers, mean [format %.1f $port
 # buffer from an earlier or later net of their branch, then single
 # registers move; a pass of moves that leaves the worst register further
 # off is undone as a whole.
+set gates_fed [svw_ports::feed_gates $block $port_flops $port_mean $tolerance \
+                   [[ord::get_db] findMaster $::env(SVW_PORT_FEED_BUFFER)]]
+estimate_parasitics -placement
+lassign [svw_ports::spread $port_flops $port_mean $tolerance] worst port_mean over
+utl::info FLW 975 "Port registers: $gates_fed clock gates fed anew,\
+ worst [format %+.1f $worst] ps from the mean, $over over $tolerance ps"
 foreach round {1} {
     set feeds [svw_ports::feed_leaves $block $port_flops $port_mean $tolerance \
                    [[ord::get_db] findMaster $::env(SVW_PORT_FEED_BUFFER)]]
