@@ -138,6 +138,7 @@ export SVW_PORT_TOLERANCE = 20
 export SVW_PORT_REACH     = 30
 export SVW_PORT_FANOUT    = 16
 export SVW_PORT_FEED_BUFFER = BUFx12_ASAP7_75t_L
+export SVW_PORT_FEED_REACH  = 120
 
 # Clock leaves spanning more than this half perimeter (um) are split, each
 # half on a buffer of this type

@@ -242,15 +242,27 @@ namespace eval svw_ports {
         return $list
     }
 
-    # The source whose arrival, plus 0.2 ps a micron to (x, y) and offset,
-    # is nearest to wanted
+    # Delay (ps) that a feed's wire of this length (um) adds up to the
+    # output of the cell it drives: the wire, and the slower input edge of
+    # that cell. Read off 24 feeds of the strip revision's tree step, from
+    # 3 ps at 42 um to 82 ps at 208 um; the wire's resistance and
+    # capacitance both grow with its length.
+    proc feed_delay {distance} {
+        return [expr {0.0019 * $distance * $distance}]
+    }
+
+    # The source within SVW_PORT_FEED_REACH of (x, y) whose arrival, plus
+    # the feed's wire delay and offset, is nearest to wanted
     proc pick {sources x y wanted offset dbu} {
         set best  ""
         set score ""
         foreach source $sources {
             lassign $source net source_arrival source_x source_y
             set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
-            set miss [expr {abs($source_arrival + 0.2 * $distance + $offset - $wanted)}]
+            if {$distance > $::env(SVW_PORT_FEED_REACH)} {
+                continue
+            }
+            set miss [expr {abs($source_arrival + [feed_delay $distance] + $offset - $wanted)}]
             if {$score eq "" || $miss < $score} {
                 set score $miss
                 set best  $source
@@ -337,7 +349,7 @@ namespace eval svw_ports {
             set error  [expr {[dict get $means [$net getName]] - $mean}]
             set old    [$first getFirstOutput]
             lassign [centre [[$old getInst] getBBox]] old_x old_y
-            set wire_delay [expr {0.2 * (abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]
+            set wire_delay [feed_delay [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]]
             set wanted [expr {[arrival $old] + $wire_delay - $error - 20.0}]
             set source [pick [sources $root $skip] $x $y $wanted 0.0 $dbu]
             if {$source eq ""} {
@@ -367,7 +379,7 @@ namespace eval svw_ports {
                 }
                 # Delay from the source's driver to this net's registers now
                 set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
-                set offset   [expr {[dict get $means [$net getName]] - [lindex $record 1] - 0.2 * $distance}]
+                set offset   [expr {[dict get $means [$net getName]] - [lindex $record 1] - [feed_delay $distance]}]
                 set choice   [pick [sources $root $skip] $x $y [expr {$mean}] $offset $dbu]
                 if {$choice ne ""} {
                     feed_from $feed $choice
@@ -439,6 +451,10 @@ namespace eval svw_ports {
             [$feed findITerm Y] connect $wire
             $feed setPlacementStatus PLACED
             set source [pick [sources $root $skip] $x $y $wanted 20.0 $dbu]
+            if {$source eq ""} {
+                set source [list $first [arrival [$first getFirstOutput]] \
+                                {*}[centre [[[$first getFirstOutput] getInst] getBBox]]]
+            }
             feed_from $feed $source
             lappend fed [list $gate $pins $feed $root $x $y]
         }
@@ -462,7 +478,7 @@ namespace eval svw_ports {
                     continue
                 }
                 set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
-                set offset   [expr {$group - [lindex $record 1] - 0.2 * $distance}]
+                set offset   [expr {$group - [lindex $record 1] - [feed_delay $distance]}]
                 set choice   [pick [sources $root $skip] $x $y $mean $offset $dbu]
                 if {$choice ne ""} {
                     feed_from $feed $choice
