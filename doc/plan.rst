@@ -190,7 +190,10 @@ the pin is asynchronous. That exception carries its written reason in the constr
 4.1 Clock tree
 --------------
 
-The tree is built by the flow's tree builder and then corrected in four steps after it. The targets below are for the
+The tree is built by the flow's tree builder, without its non-default routing rule, and then corrected in five steps
+after it. The builder's rule (double spacing, one rule for each gate's subtree, 116 rules on 237 nets) made every pass
+of the detailed router three to eight times slower and left the router's last markers on the gated clock nets against
+the rails (Run record: third full run of both levels, section 2). The targets below are for the
 flow's estimate at SS, with clock wires on M5 (19 ohm/um rather than the platform's average of 51 ohm/um). The slew
 bar is sign-off's, at TT.
 
@@ -201,6 +204,8 @@ insertion delay, mean of the flops     450 ps at most       BUFx8 and BUFx12 tre
 skew, 1st to 99th percentile           60 ps at most        gate groups moved within 10 ps of the mean
 flop and gate clock-pin slew at TT     60 ps at most        leaves of at most 12 flops within 16 um, split above 40 um
 macro clock offset                     40 ps ahead          own BUFx12 pair for each macro, fed from the ungated tree
+port registers from their mean         20 ps at most        feed buffers for late or early gates and leaves (sign-off's
+                                                            bar is 5% of the period, 44.4 ps, at every corner)
 =====================================  ===================  ==============================================================
 
 The steps after the builder are these.
@@ -216,6 +221,16 @@ The steps after the builder are these.
 - The macros' clock pins are taken off the builder's sinks. Each macro gets a BUFx12 beside its clock pins, fed by a
   second BUFx12 placed at the driver of the free-tree net whose arrival is nearest the target. Three passes measure
   each macro and keep the best net.
+- The registers on port paths (1,908, found from the data ports' fan-out and fan-in with the clock and ``scan_en``
+  left out) are brought near their own mean arrival, since sign-off holds them within 44.4 ps of it. A clock gate
+  whose port registers lie more than 20 ps off on average gets a BUFx12 feed in front of its clock pin, placed at the
+  driver of the free-tree net that cancels the error; then each clock net whose port registers are still more than
+  20 ps off gets such a feed in front of its driver, from a net of its own branch that is not below a fed net. The
+  feed carries the long wire, so its source gains one pin only. Sources lie within 120 um, and a source is chosen by
+  its arrival plus 0.0019 ps/um2 times the wire's length squared, the delay read off the feeds of a tree step (3 ps at
+  42 um, 82 ps at 208 um, the driven buffer's slower input edge included). Three passes measure each feed and keep
+  its best source. Last, single port registers more than 20 ps off move to a clock net of their branch within 30 um
+  (at most 16 sinks), and a pass that leaves the worst register further off is undone.
 
 The macro offset is aimed at 40 ps ahead of the mean, so that their hold is met by skew and not by delay cells. At the
 fast corner a scan flop's clock-to-output is about 30 to 40 ps, against 55 ps of derated macro hold and 8 ps of

@@ -133,7 +133,9 @@ export SVW_GATE_REACH     = 30
 
 # Largest offset of a port register from the port registers' mean arrival
 # (ps), against sign-off's 5% of the period (44.4 ps); how far (um) and onto
-# nets of how many sinks such a register may move
+# nets of how many sinks such a register may move; the feed buffer of a gate
+# or clock net whose port registers are off, and how far (um) from its
+# source it may lie
 export SVW_PORT_TOLERANCE = 20
 export SVW_PORT_REACH     = 30
 export SVW_PORT_FANOUT    = 16

@@ -459,10 +459,11 @@ foreach entry $macros {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# Each register on a port path more than SVW_PORT_TOLERANCE from the port
-# registers' mean arrival moves to a clock net of its own branch (the same
-# clock gate, or the ungated tree) within SVW_PORT_REACH that cancels the
-# error, onto nets of fewer than SVW_PORT_FANOUT sinks (clock_ports.tcl).
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean arrival. Clock gates, then clock nets, whose port registers are
+# more than SVW_PORT_TOLERANCE off on average get a feed buffer from a net of
+# their own branch that cancels the error; then single port registers move
+# to a clock net of their branch within SVW_PORT_REACH (clock_ports.tcl).
 source $::env(SVW_LIB)/clock_ports.tcl
 
 set port_flops [svw_ports::registers]
