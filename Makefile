@@ -219,17 +219,34 @@ power-sources:
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on each, then the project's own
-# scripts. Every step runs even when an earlier one fails, and the summary
-# lists each verdict. The run takes hours and stays out of CI.
+# scripts. The base outline is placed first, since the strip revision reads
+# its scan-inserted netlist; the two levels then run side by side (a detailed
+# route takes about 20 GB), each writing its log beside the summary, and so do
+# their sign-off runs. Every step runs even when an earlier one fails, and the
+# summary lists each verdict. The run takes about two and a half hours on 15
+# cores and stays out of CI.
 SIGNOFF_SUMMARY = $(ROOT)/build/signoff/summary.txt
 SIGNOFF_THREADS := 8
+SIGNOFF_PAIRS   = "svw|svw_strip" "signoff-level LEVEL=svw|signoff-level LEVEL=svw_strip"
 
 signoff:
 	mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	: > $(SIGNOFF_SUMMARY)
-	@for step in "svw" "svw_strip" \
-	             "signoff-level LEVEL=svw" "signoff-level LEVEL=svw_strip" \
-	             "four-state" "four-state-bad" "formal-mutant" "formal-mutant-bad" \
+	@if $(MAKE) --no-print-directory global-place LEVEL=svw; then verdict=PASS; else verdict=FAIL; fi; \
+	    printf '%-36s %s\n' "global-place LEVEL=svw" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
+	@for pair in $(SIGNOFF_PAIRS); do \
+	    pids=""; \
+	    for step in "$${pair%|*}" "$${pair#*|}"; do \
+	        log=$(dir $(SIGNOFF_SUMMARY))$$(echo "$$step" | tr ' =' '__').log; \
+	        $(MAKE) --no-print-directory $$step > $$log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for step in "$${pair%|*}" "$${pair#*|}"; do \
+	        set -- $$pids; pid=$$1; shift; pids="$$*"; \
+	        if wait $$pid; then verdict=PASS; else verdict=FAIL; fi; \
+	        printf '%-36s %s\n' "$$step" "$$verdict" | tee -a $(SIGNOFF_SUMMARY); \
+	    done; \
+	done
+	@for step in "four-state" "four-state-bad" "formal-mutant" "formal-mutant-bad" \
 	             "scan-shift LEVEL=svw" "scan-shift LEVEL=svw_strip" "scan-shift-bad" \
 	             "check-targets LEVEL=svw" "check-targets LEVEL=svw_strip" "check-targets-bad" \
 	             "compare-pins" "compare-pins-bad" \

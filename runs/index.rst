@@ -28,6 +28,10 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 10     svw_strip, flow 2563d42     global route  -6.8       -0.008     +11.4      0         n/a    n/a         second full run record
 11     svw, flow 2563d42           final report  +11.6      0          -3.9       0         n/a    12,048      second full run record
 12     svw, flow 2563d42           sign-off      +12.1      0          +0.4       0         0      11,880      second run sign-off record
+13     svw, flow 7021b4d           global route  -9.8       -0.010     +12.0      0         n/a    n/a         third full run record
+14     svw_strip, flow 7021b4d     global route  -7.6       -0.009     +11.3      0         n/a    n/a         third full run record
+15     svw, flow 7021b4d, ECO      sign-off      +3.9       0          +0.9       0         0      11,890      third full run record
+16     svw_strip, flow 7021b4d     sign-off      +0.4       0          +2.7       0         0      11,947      third full run record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -39,3 +43,7 @@ paths pointed at the flow's routed database; it was not recorded (second run sig
 Row 11 is the flow's final report on the routed base outline, with its own extraction. In rows 9 and 10 the worst
 setup path is ``rst_n``, which the flow times with the port budget and sign-off by its
 maximum delay alone (second full run record, section 2).
+
+Rows 15 and 16 are sign-off's own figures on the ECO stage's databases, the handed-over ones; in rows 13 and 14 the
+worst setup path is ``rst_n`` again. Rows 13 to 16 were built on a machine without the earlier runs' results, from
+synthesis (third full run record, section 1).

@@ -1,31 +1,31 @@
 name,figure,value
 svw,bench_latency_cycles,12
 svw,bench_steps_per_cycle,4
-svw,cell_area_um2,11789.9
+svw,cell_area_um2,11890.4
 svw,core_area_um2,39032.4
 svw,die_area_um2,39890.9
 svw,excepted_endpoints,5710
-svw,exceptions,6
-svw,hold_slack_ns,-0.044447
-svw,max_delays_ns,0.8888
+svw,exceptions,8
+svw,hold_slack_ns,0.000859
+svw,max_delays_ns,10.8888
 svw,period_ns,0.8888
-svw,power_mw,112.772
-svw,setup_slack_ns,-0.000914
-svw,synth_cells,72457
+svw,power_mw,112.884
+svw,setup_slack_ns,0.003935
+svw,synth_cells,73003
 svw,timed_endpoints,53609
-svw,wire_length_um,577578
+svw,wire_length_um,591017
 svw_strip,bench_latency_cycles,12
 svw_strip,bench_steps_per_cycle,4
-svw_strip,cell_area_um2,11654.2
+svw_strip,cell_area_um2,11946.7
 svw_strip,core_area_um2,34756.4
 svw_strip,die_area_um2,35569.4
 svw_strip,excepted_endpoints,5710
 svw_strip,exceptions,8
-svw_strip,hold_slack_ns,-0.002984
+svw_strip,hold_slack_ns,0.002695
 svw_strip,max_delays_ns,10.8888
 svw_strip,period_ns,0.8888
-svw_strip,power_mw,112.346
-svw_strip,setup_slack_ns,0.006726
-svw_strip,synth_cells,72457
+svw_strip,power_mw,112.128
+svw_strip,setup_slack_ns,0.000385
+svw_strip,synth_cells,73003
 svw_strip,timed_endpoints,53609
-svw_strip,wire_length_um,562706
+svw_strip,wire_length_um,593253

@@ -9,92 +9,84 @@ drained north on request. It is one flat ASAP7 block at 1.125 GHz with twelve SR
 (`svw`, 205.20 x 194.40 um) and a strip revision (`svw_strip`, 205.20 x 173.34 um) that cedes a full-width strip of
 the north edge.
 
-![Routed base outline](runs/svw_final.png)
+![Routed base outline](runs/svw_third_run.png)
 
-The picture is the routed base outline of the first full run (runs/first_full_run.rst): the macro row along the north
-edge (level-1 group, two leaf pairs, touch group) under the M9 straps, the lane datapath below it, query pins on the
-west edge and result pins on the east edge. The strip revision is in runs/svw_strip_final.png.
+The picture is the handed-over base outline of the third full run (runs/third_full_run.rst): the macro row along the
+north edge (level-1 group, two leaf pairs, touch group) under the M9 straps, the lane datapath below it, query pins on
+the west edge and result pins on the east edge. The strip revision is in runs/svw_strip_third_run.png.
 
 ## Targets and results
 
-The RTL is frozen at commit 574d60f. The design is **not signed off**: no level has a recorded sign-off run of its
-handed-over (ECO) database yet, and the misses are listed in signoff/pending.
+The RTL is frozen at commit 574d60f. Both columns come from the third full run (runs/third_full_run.rst, runs 15 and
+16 of runs/index.rst): the flow of commit 7021b4d, each level taken by `make` through its ECO stage, then `signoff run
+--record` of each level's configuration on its ECO database. **Both levels end SIGNOFF PASS** (svw: 28 checks passed;
+svw_strip: 29 passed; the rest not applicable), with signoff/pending empty; their figures are in runs/signoff.csv.
+That run was made stage by stage, not by one `make signoff` from a clean checkout, which is still to be run (see
+what is open).
 
-The svw column comes from `signoff run` on the base outline's routed database of the second full run (flow of commit
-2563d42, before the ECO stage; runs/second_run_signoff.rst, run 12 of runs/index.rst). That run was made with the
-configuration's database paths pointed at the flow's routed database, so it is a measurement and not a recorded
-sign-off. The svw_strip column is still the first full run's sign-off (runs/first_full_run.rst, run 8, flow of commit
-09473cf), since the strip revision of the second run has not been routed.
-
-| Target | Specification | svw, second full run, routed base | svw_strip, first full run |
+| Target | Specification | svw | svw_strip |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | +12.1 ps | +6.7 ps |
-| Hold at FF, 8 ps uncertainty | met | +0.4 ps | -3.0 ps (2 endpoints) |
-| Scan shift clock | 10 ns | setup +5.0 ns, hold +0.4 ps | setup met, hold -3.0 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | +3.9 ps | +0.4 ps |
+| Hold at FF, 8 ps uncertainty | met | +0.9 ps | +2.7 ps |
+| Scan shift clock | 10 ns | setup +4.99 ns, hold +0.9 ps | setup +5.03 ns, hold +2.7 ps |
 | Throughput, conflict-free beats | K lane steps a cycle; locked goal 4.0 | 4.000 at K = 4 | same netlist |
 | Latency | at most 14, identical for every beat | 12 on every result beat | same netlist |
-| Cells | about 50,000 | 73,003 mapped, 81,064 placed with taps, tree and repair | 84,634 placed |
-| Utilization | 49% and 55% after global placement | 49.3% after global placement, 51.8% routed | 55.5% (57.5% routed) |
+| Cells | about 50,000 | 73,003 mapped, 81,141 placed with taps, tree and repair | 81,855 placed |
+| Utilization | 49% and 55% after global placement | 49.6% after global placement, 51.9% routed | 55.8% after global placement, 58.4% routed |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | held | held |
-| Static IR drop | 3% per rail | 2.18% (15.3 mV) | 1.79% (12.5 mV) |
-| Power, workload at TT | estimate | 112.6 mW (72.5 mW macros) | 112.3 mW |
-| Clock-pin slew at TT | 60 ps | 49.6 ps | 76.4 ps (65 flops over) |
-| Port-register skew | 44.4 ps | **82.2 ps at SS, 33 of 1,907 over** | met |
-| Pin slew at SS | 200 ps | **24 pins over on five nets, worst 210.6 ps** | 17 pins over, worst 209.4 ps |
-| Port buffers | every port buffered | **8 scan_out ports meet logic unbuffered** | met |
-| DRC | no error beyond a stock block's | 0 | 18 (M6.W.2) |
-| Routing (router's checker, opens, shorts) | no marker | pass | pass, run alone |
+| Static IR drop | 3% per rail | 2.16% (15.1 mV) | 2.20% (15.4 mV) |
+| Power, workload at TT | estimate | 112.9 mW (72.5 mW macros) | 112.1 mW |
+| Clock-pin slew at TT | 60 ps | 50.1 ps | 45.3 ps |
+| Port-register skew | 44.4 ps | 42.5 ps at SS, 0 of 1,907 over | 40.6 ps at SS, 0 of 1,907 over |
+| Pin slew at SS | 200 ps | 199.9 ps (a macro clock buffer's input) | 198.6 ps (the same) |
+| Port buffers | every port buffered | met | met |
+| DRC | no error beyond a stock block's | 0 | 0 |
+| Routing (router's checker, opens, shorts) | no marker | pass | pass |
 | LVS | clean | pass | pass |
-| Register correspondence with the RTL | every register | pass | 1,962 of 12,166 unmatched |
+| Register correspondence with the RTL | every register | 12,453 of 12,453 | 12,453 of 12,453 |
 | Equivalence, frozen netlist | strip equal to base scan netlist | | equiv and frozen pass |
-| Pins of the two revisions | west, east, south equal; north order and x | pass on the first run's databases | |
+| Pins of the two revisions | west, east, south equal; north order and x | pass (databases and LEFs) | |
 | Scan | full scan, eight chains | 8 chains of 1,553 or 1,554 | same chains |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | |
-| Coverage | 90% of lines and branches | 100% and 100% | |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+
+The project's own checks, run on the same databases after sign-off (one `make` each): the four-state reset
+simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels, the
+target checks of both levels (Vt mix 6.0% SLVT in svw), the pin comparison of the two routed revisions, the hand-off
+views of both levels (`make handoff-all`, 712 s) and the pin comparison of their LEFs all passed, and each broken
+twin (`-bad`) failed as it must.
 
 ## What is closed and what is open
 
 Closed: the interface specification, implementation plan and review table (doc/); the Murphi models of the fill
 protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench
 of eleven runs, with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
-cell ceiling; both levels synthesised, scan-stitched, placed, clock-tree built, routed to zero router violations and
-written to GDS by `make` (first full run); the pin comparison of the two routed revisions (first full run); the
-project's own scan shift simulation, target checks and four-state reset simulation, each with a broken input that must
-fail.
+cell ceiling; both levels built by `make` from synthesis to the ECO stage's database, and every check of the sign-off
+command passing on both (third full run).
 
-Closed at their cause by the second full run, on the base outline (sign-off before the ECO, section 2 of its record):
-DRC (M6.W.2 over the macros, 27 markers before, now none), register correspondence with the RTL, setup and hold in both
-modes, the scan-enable fanout and the clock-pin slew (80.0 ps before, 49.6 ps now).
+Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
+nets; a level now routes in 22 minutes and 20 GB instead of 3 h 54 min and 35 GB, so the two levels route side by
+side), port-register skew (82.2 ps in the second run, now 42.5 and 40.6 ps, by feed buffers in the tree step), the
+ECO stage's route (8 minutes to 0 violations), pin slew and the `scan_out` port buffers (ECO stage), and for the strip
+revision DRC, register correspondence, clock-pin slew and hold, which had stood at the first run.
 
 Open:
 
-- svw: pin slew at SS on five nets and the eight unbuffered `scan_out` ports. The ECO stage now sizes the drivers up
-  and buffers the ports (it mends every slew miss in its own view), but its detailed route has not converged: 260
-  spacing markers on M1 and about 460 on M2 stay after the router's first passes, in every form tried. The router's
-  report shows them on the gated clocks' upper nets, which carry the tree builder's double-spacing rule, against the
-  rails; the ECO stage now takes that rule off before its route. In that form the route reached 0 violations in four
-  passes and 37 minutes, but left the port buffers' new nets open, since they had no guides; the next form routes
-  them: its route reached 0 violations and the stage wrote its database, which has not been through sign-off yet
-  (runs/second_run_signoff.rst, section 3). Their fix at the cause, for the next full run, is
-  a slew margin of 10% in the flow's repair and a buffer that the stitcher puts between each chain's last flop and its
-  `scan_out` port; both are written on the branch `next-run` and have not been run yet.
-- svw: port-register skew, 33 of 1,907 registers up to 82 ps late at SS, on split and restrung leaves below the age-0
-  gates. A pass of the tree step that moves such a leaf's buffer up its own branch was tried at the tree stage (branch
-  `next-run`): it found 1,867 port registers and moved 6 leaf buffers, but 273 port registers were still more than
-  25 ps from their mean afterwards (worst 55.1 ps in the flow's estimate; the count before the pass was not printed),
-  so the pass is not in the flow and the miss has no fix yet.
-- svw_strip: the second full run stopped after global route; its detailed route (about 4 h, 35 GB) was not run, so the
-  strip revision still stands at the first run's figures.
-- Each pass of the detailed router took 43 to 48 minutes on this block, three times the first run's. The tree
-  builder's double-spacing rule on 237 clock nets (116 rules) is the likely cause: without it the ECO's first pass took
-  18 minutes. The flow still builds the tree with the rule. A full `make signoff` of both levels from a clean checkout therefore takes longer than a working session,
-  which the release run of 1.0 needs.
+- Issue of the release: a `make signoff` from a clean checkout (build/ emptied) has not been run; the third full run
+  was made stage by stage, as described in its record, with earlier attempts stopped on the way. Release 1.0 and its
+  hand-off views wait for that run.
+- Thin margins: port-register skew passes by 1.9 ps (svw) and 3.8 ps (strip), and the flow's estimate reads 7 to 9 ps
+  below sign-off's; pin slew by 0.1 ps at `macro_clock_buffer_10/A`; fanout sits at the limit of 32; hold by 0.9 ps
+  (svw) and setup by 0.4 ps (strip). Any later change of placement or tree can tip them.
+- The tree step's single-register moves, when undone, were once seen to leave a state other than the one before them
+  (third full run record, section 7); the cause was not found.
 - The flow counts the 400 ps input budget and the reference register's clock arrival into the one-period bound of
-  `rst_n`, which leaves it 7 to 8 ps short at global route; sign-off times that bound alone and passes it.
+  `rst_n`, which leaves it 7 to 10 ps short at global route; sign-off times that bound alone and passes it.
 - A change to flow/common.mk does not by itself restart the flow, because the stages list only the level's
   configuration file as their prerequisite; after such a change the stage that reads the variable is made again by hand.
-- Hold cells: 4,356 and 4,415 by global route in the second run, against the plan's 2,000.
-- The macros are clocked 10 to 90 ps (base) and 24 to 61 ps (strip) ahead of the flops' mean, against the plan's 40.
+- Hold cells: 4,413 and 4,650 in the handed-over netlists, against the plan's 2,000.
+- The macros are clocked 2 to 83 ps (base) and 22 to 55 ps (strip) ahead of the flops' mean in the flow's estimate,
+  against the plan's 40.
 - `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted (found by
   reading the RTL against the interface specification). The specification makes such a transfer void, but a strict
   reading of the requirements wants no transfer accepted while the logic behind the port is in reset. The RTL is frozen,
@@ -103,14 +95,17 @@ Open:
   proves by k-induction that the block with that change gives the same leaf outputs from any state, with reset free;
   `make formal-mutant-bad` fails on a change that is seen. The proof treats the SRAM read data as free and equal in both
   copies, and sign-off still counts the mutant as a survivor.
-- The two leaf scans of flow/lib/cts_post.tcl repeat their net loop, which the duplicate report lists.
-- Release 1.0 and its hand-off views wait for a signed-off run.
+- The duplicate report lists three repeats in the tree step: the two leaf scans of flow/lib/cts_post.tcl, the measuring
+  passes of the gate and leaf feeds in flow/lib/clock_ports.tcl, and that file's branch walk against the ungated tree's
+  walk in cts_post.tcl. Merging them changes a tree-step script, which restarts both levels from the tree, so it waits
+  for the next full run.
+- doc/integration.rst still gives the first full run's figures.
 
 ## Building and checking
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
 Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs `rumur` (Debian
-package). Detailed routing of one level takes about 30 GB of memory, so the two levels route one after the other.
+package). Detailed routing of one level takes about 20 GB of memory and 25 minutes on 8 threads.
 
 | Command | What it does |
 |---|---|
