@@ -97,9 +97,9 @@ and open when a figure still misses, with the reason.
        internal stage about 725 ps).
      - first placement record (``q_ready`` +23.9 ps and the grant stage +67.1 ps at SS after global placement),
        first full run record (sign-off setup at SS with extracted parasitics, worst slack +6.7 ps in the strip
-       revision and -0.9 ps at 4 endpoints of the base outline)
-     - open: the base outline misses setup by 0.9 ps at sign-off, worst from ``q_pos_z[127]`` into the arbiter's
-       clash terms inside the query input budget, and stands in signoff/pending
+       revision and -0.9 ps at 4 endpoints of the base outline), third full run record (sign-off setup at SS +3.9 ps
+       in the base outline and +0.4 ps in the strip revision; ``q_ready`` output setup +45.6 and +48.7 ps)
+     - closed (third full run; the strip revision's margin is 0.4 ps)
    * - DR-07
      - A ray with a negative x direction in an empty root cell was sent to x = 0x4000, which is still inside the
        cell. The next query gave a skip of 0, and the ray made no progress.
@@ -302,7 +302,7 @@ columns.
      - The ready decode is a module of its own (``svw_ready``) that synthesis keeps, so no logic is shared across it.
      - first placement record (``q_ready`` from -77.3 to +23.9 ps at SS), first full run record (at sign-off the
        strip revision meets setup at every endpoint, and the worst of the base outline's four failing endpoints is a
-       query input path, which DR-06 keeps open)
+       query input path), third full run record (``q_ready`` output setup +45.6 ps and +48.7 ps at sign-off)
      - closed
    * - RF-05
      - The one-bit result flags (``r_active``, ``r_resident``, ``r_retry``) and the request controls
