@@ -72,7 +72,7 @@ revision DRC, register correspondence, clock-pin slew and hold, which had stood 
 
 Open:
 
-- Issue of the release: a `make signoff` from a clean checkout (build/ emptied) has not been run; the third full run
+- The release run: a `make signoff` from a clean checkout (build/ emptied) has not been run; the third full run
   was made stage by stage, as described in its record, with earlier attempts stopped on the way. Release 1.0 and its
   hand-off views wait for that run.
 - Thin margins: port-register skew passes by 1.9 ps (svw) and 3.8 ps (strip), and the flow's estimate reads 7 to 9 ps
