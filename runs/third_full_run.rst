@@ -193,3 +193,23 @@ whose feed wire the ECO's sizing pass drives with a BUFx16f; fanout at the limit
 - The run was made stage by stage, with earlier attempts stopped on the way, not by one ``make signoff`` from a clean
   checkout. ``make signoff`` now runs the two levels side by side (commit of this record), and its clean run is the
   release run still to be made.
+
+8. Clean run, started
+=====================
+
+``make signoff`` was started at commit c3634e4 in a fresh clone with an empty build folder, the two levels side by
+side. It was stopped with the working session, 43 minutes in, before either level was routed, so it has no verdict.
+Up to where it came, every stage database it wrote had the same SHA-1 as this run's (ORFS's per-stage summary):
+
+=========================  ==============================  ==============================
+Stage                      svw                             svw_strip
+=========================  ==============================  ==============================
+1_synth                    e4877f1f12c6 (same)             51b7cb74431e (same)
+2_1_floorplan              ca3ce78c8051 (same)             8d07b06576ab (same)
+3_3_place_gp               51fa2e30ae9c (same)             ee752efe20aa (same)
+3_5_place_dp               35f6034ea1e9 (same)             ba7e0b239a8b (same)
+4_1_cts                    eda74a758877 (same)             not reached
+=========================  ==============================  ==============================
+
+The clean run takes about two and a half hours on 15 cores; it is the release run still to be made.
+

@@ -73,8 +73,9 @@ revision DRC, register correspondence, clock-pin slew and hold, which had stood 
 Open:
 
 - The release run: a `make signoff` from a clean checkout (build/ emptied) has not been run; the third full run
-  was made stage by stage, as described in its record, with earlier attempts stopped on the way. Release 1.0 and its
-  hand-off views wait for that run.
+  was made stage by stage, as described in its record, with earlier attempts stopped on the way. A clean run at
+  commit c3634e4 reproduced every stage database bit for bit up to the base outline's clock tree before it was
+  stopped (third full run record, section 8). Release 1.0 and its hand-off views wait for that run.
 - Thin margins: port-register skew passes by 1.9 ps (svw) and 3.8 ps (strip), and the flow's estimate reads 7 to 9 ps
   below sign-off's; pin slew by 0.1 ps at `macro_clock_buffer_10/A`; fanout sits at the limit of 32; hold by 0.9 ps
   (svw) and setup by 0.4 ps (strip). Any later change of placement or tree can tip them.
