@@ -258,10 +258,18 @@ signoff:
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 # The command's verdict is its last line; OPEN leaves only pending misses.
-# Each level's figures go to runs/signoff.csv.
+# The level step of make signoff runs the release bars (nothing may be open)
+# and compares the run's main figures with the committed runs/signoff.csv,
+# so that the record check is judged. A change that moves the figures renews
+# that file with signoff-record, on the databases of its own run record.
 signoff-level:
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(LEVEL) --record \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(LEVEL) --release \
 	    | tee build/signoff/$(LEVEL).log
 	tail -n 1 build/signoff/$(LEVEL).log | grep -q "SIGNOFF PASS"
 
-.PHONY: all ci ci-signoff ci-early signoff signoff-level power-sources
+signoff-record:
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(LEVEL)_record --record \
+	    | tee build/signoff/$(LEVEL)_record.log
+	tail -n 1 build/signoff/$(LEVEL)_record.log | grep -q "SIGNOFF PASS"
+
+.PHONY: all ci ci-signoff ci-early signoff signoff-level signoff-record power-sources

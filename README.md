@@ -113,7 +113,8 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 | `make` | synthesis, floorplan, scan, and global placement of svw in build/svw |
 | `make svw`, `make svw_strip` | one level to GDS, then the ECO stage (handed-over results in build/LEVEL/results/asap7/svw/eco) |
 | `make eco` | the ECO stage of one level on its routed database |
-| `make signoff` | both levels from a clean checkout to GDS side by side, `signoff run --record` on each, then the own scripts, with a summary in build/signoff/summary.txt (about 2.5 h on 15 cores, 40 GB) |
+| `make signoff` | both levels from a clean checkout to GDS side by side, `signoff run --release` on each (which compares its figures with runs/signoff.csv), then the own scripts, with a summary in build/signoff/summary.txt (about 2.5 h on 15 cores, 40 GB) |
+| `make signoff-record LEVEL=...` | `signoff run --record` of one level on its built databases, for a change that moves the recorded figures (with its own run record) |
 | `make handoff-all` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels; `make compare-pins-lef` compares the two LEFs and each LEF with its database |
 | `make ci` | what CI runs: sign-off of lock, design, bench, coverage and mutants, placement with its checks, early sign-off of both levels, the four-state run and the broken cases |
 | `make scan-shift`, `make check-targets`, `make compare-pins` | the project's own checks of a level's routed database, each with a `-bad` twin that must fail |
