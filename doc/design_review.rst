@@ -20,7 +20,8 @@ counterexamples failed the plan as it stood (Banderole-SVW fill protocol models,
 by the first runs at K = 4 are listed separately in section 3.
 
 Sign-off's mutant check on the testbench of commit ce098a9 kills 29 of 30 mutants, and 20 of 20 in control logic,
-with 100% line and branch coverage. The one survivor is equivalent, as row DR-21 explains.
+with 100% line and branch coverage, in the release run of release 1.0 as in earlier runs. The one survivor is
+equivalent, as row DR-21 explains.
 
 2. Findings
 ===========
@@ -97,9 +98,11 @@ and open when a figure still misses, with the reason.
        internal stage about 725 ps).
      - first placement record (``q_ready`` +23.9 ps and the grant stage +67.1 ps at SS after global placement),
        first full run record (sign-off setup at SS with extracted parasitics, worst slack +6.7 ps in the strip
-       revision and -0.9 ps at 4 endpoints of the base outline), third full run record (sign-off setup at SS +3.9 ps
-       in the base outline and +0.4 ps in the strip revision; ``q_ready`` output setup +45.6 and +48.7 ps)
-     - closed (third full run; the strip revision's margin is 0.4 ps)
+       revision and -0.9 ps at 4 endpoints of the base outline), release 1.0 record (sign-off under the release bars,
+       setup at SS +3.9 ps in the base outline and +0.4 ps in the strip revision, ``q_ready`` output setup +45.6 and
+       +48.7 ps, and every ``q_*``, ``r_*`` and ``m_*`` port group met at SS in both, as the integration notes give
+       them)
+     - closed (release 1.0; the strip revision's margin is 0.4 ps)
    * - DR-07
      - A ray with a negative x direction in an empty root cell was sent to x = 0x4000, which is still inside the
        cell. The next query gave a skip of 0, and the ray made no progress.
@@ -135,8 +138,8 @@ and open when a figure still misses, with the reason.
        channel keeps at least 6 um of rows. The core may be up to 1.1 times as wide as it is tall, so the 175 um row
        fits.
      - CI floorplan check (``make check-floorplan``: channels, halos, orientation, pin bands), which fails the
-       broken case (``make check-floorplan-bad``), first full run record (the target check and sign-off's placement
-       check pass on both routed databases)
+       broken case (``make check-floorplan-bad``), release 1.0 record (the target check and sign-off's placement and
+       macro checks pass on both handed-over databases)
      - closed
    * - DR-11
      - A reset on every flop (9,700 in the estimate of the time) puts a gate in front of each D input, because
@@ -240,7 +243,9 @@ and open when a figure still misses, with the reason.
        written). The mutant that removes the reset of ``recent_valid``, the record of recent fill writes that this
        check reads, survives and is equivalent. The register only masks fresh-bit clears by hits, no lookup is
        accepted during the 128-cycle sweep after a reset, and three cycles after the reset ends it holds only values
-       of ``fill_pending``, which is reset.
+       of ``fill_pending``, which is reset. ``make formal-mutant`` proves by k-induction that the block with that
+       change gives the same leaf outputs from any state, with the SRAM read data free and equal in both copies, and
+       ``make formal-mutant-bad`` fails on a change that is seen. Sign-off still counts the mutant as a survivor.
      - closed
    * - DR-22
      - The fabric left reset later than the block. The four credit pulses that follow the touch sweep reached a
@@ -302,7 +307,7 @@ columns.
      - The ready decode is a module of its own (``svw_ready``) that synthesis keeps, so no logic is shared across it.
      - first placement record (``q_ready`` from -77.3 to +23.9 ps at SS), first full run record (at sign-off the
        strip revision meets setup at every endpoint, and the worst of the base outline's four failing endpoints is a
-       query input path), third full run record (``q_ready`` output setup +45.6 ps and +48.7 ps at sign-off)
+       query input path), release 1.0 record (``q_ready`` output setup +45.6 ps and +48.7 ps at sign-off)
      - closed
    * - RF-05
      - The one-bit result flags (``r_active``, ``r_resident``, ``r_retry``) and the request controls
@@ -326,5 +331,6 @@ columns.
        registers.
      - the eleven bench runs (unchanged ports and cycle timing) and sign-off's gate-level run of them, first full
        run record (worst setup slack at sign-off -0.9 ps in the base outline, on a query input path, and +6.7 ps
-       in the strip revision, against -50.1 ps at ``m_fill_valid`` after global routing before the fix)
+       in the strip revision, against -50.1 ps at ``m_fill_valid`` after global routing before the fix), release
+       1.0 record (``m_*`` inputs +20.4 and +16.2 ps at SS, and setup met at every endpoint of both levels)
      - closed

@@ -12,7 +12,7 @@ Banderole-SVW integration notes
 Banderole-SVW is the brick residency walker of the volumetric-rendering GPU, one for each pair of shader
 multiprocessors. It takes lane steps from the ray-march sequencer on its west edge, returns their results to the
 texture filter on its east edge and exchanges leaf fills and touch rows with the fill fabric on its north edge. It is
-a flat ASAP7 hard block of about 80,000 standard cells and twelve SRAM macros, clocked at 1.125 GHz from one clock
+a flat ASAP7 hard block of about 81,000 standard cells and twelve SRAM macros, clocked at 1.125 GHz from one clock
 pin. The behaviour at the ports is defined in the Banderole-SVW interface specification, and the implementation in the
 Banderole-SVW implementation plan.
 
@@ -20,9 +20,11 @@ Two revisions are placed and routed from one frozen scan-inserted netlist. The b
 the current stepping. The strip revision (level ``svw_strip``) is 21.06 um shorter, because the texture filter takes
 a full-width strip of the north edge in the next stepping. Both have the top cell ``svw`` and the same ports.
 
-Measured figures come from the first full run of both levels (runs 7 and 8 of the runs table, RTL of commit 574d60f,
-flow of commit 09473cf), and each table that holds them says so. Neither level is signed off yet. Section 10 lists
-what is open.
+Both levels are signed off in release 1.0. Every measured figure in these notes comes from its release run
+(``make signoff`` from a clean checkout, recorded in the release 1.0 run record), and each table says so. Figures
+read from the sign-off command's report are its own. The port slacks and clock arrivals of sections 3 and 4 were
+measured by runs/tools/integration_figures.tcl on the layout and parasitics that sign-off extracted, with
+``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what is open.
 
 2. Outline and pins
 ===================
@@ -30,10 +32,11 @@ what is open.
 2.1 Outlines
 ------------
 
-The outlines and the macro row of both revisions, as routed in the first full run, are given below. Coordinates are in
-um from the south-west corner of the die. The core lies 1.08 um inside the die on every side.
+The outlines and the macro row of both revisions are given below, as read from the handed-over databases by
+runs/tools/outline_figures.tcl. Coordinates are in um from the south-west corner of the die. The core lies 1.08 um
+inside the die on every side.
 
-.. run: first full run
+.. run: release run
 
 ==========================================  ========================  ========================
 Item                                        ``svw``                   ``svw_strip``
@@ -42,18 +45,26 @@ die                                         205.20 x 194.40           205.20 x 1
 core                                        203.04 x 192.24           203.04 x 171.18
 macro row, x                                1.08 to 176.62            1.08 to 176.62
 macro row, y                                106.37 to 190.37          85.30 to 169.30
-standard cells, taps left out               80,267                    79,351
-utilization of the core, routed             51.6%                     57.5%
+standard cells, taps and fill left out      81,141                    81,855
+taps                                        5,751                     5,283
+utilization of the core, routed             51.9%                     58.4%
 ==========================================  ========================  ========================
+
+The macros stand in one row along the north edge. From west to east it holds the level-1 group (four
+``fakeram7_128x64`` in two columns of two), the four leaf banks (``fakeram_256x128``, full height of the row) and the
+touch group (four ``fakeregfile_128x64`` in two columns of two). Their pins face the channels between them.
 
 2.2 Pin bands
 -------------
 
 Each signal pin is a rectangle 0.024 um wide and 0.096 um deep, on the die edge and on a routing track. The bands
 are given below as the span of the pin centres. Lanes are ordered from south to north on the west and east edges, with
-the scalar ports between lanes 3 and 4 (``q_valid`` at y = 61.69, ``r_valid`` at y = 41.05). On the north edge the
-fill return lies to the west (``m_fill_valid`` at x = 47.63) and the request channel to the east (``m_req_valid`` at
-x = 116.80). The clock pin ``clk`` is at x = 103.55 on the south edge.
+the scalar ports between lanes 3 and 4 (``q_valid`` at y = 61.69, ``q_ready`` at y = 61.60, ``r_valid`` at
+y = 41.05). On the north edge the fill return lies to the west (``m_fill_valid`` at x = 47.63) and the request channel
+to the east (``m_req_valid`` at x = 116.80). On the south edge ``clk`` is at x = 103.55, ``rst_n`` at x = 101.63,
+``scan_en`` at x = 99.71 and ``test_mode`` at x = 105.47.
+
+.. run: release run
 
 =====  ===================================  =====  =====  =====================================
 Edge   Ports                                Pins   Layer  Band (um)
@@ -71,12 +82,13 @@ south  ``clk``, ``rst_n``, ``test_mode``,   20     M5     x from 84.35 to 120.83
 
 The outlines differ only in height. The west, east and south pins are identical in layer and position. The north
 pins keep their layer, order and x position on the lowered edge, 21.06 um further south. The macro row moves south
-with the edge, and the lane datapath below it is 21 um shorter. The netlist, the ports and the scan chains are the
-same, and sign-off proves the strip revision equivalent to the base outline's scan-inserted netlist.
+with the edge by the same amount, and the lane datapath below it is 21 um shorter. The netlist, the ports and the scan
+chains are the same, and sign-off proves the strip revision equivalent to the base outline's scan-inserted netlist.
+Placement, tree, repair and routing are the strip revision's own, so its cell count, timing and power differ slightly.
 
-The pin comparison (``make compare-pins-lef``) holds the two LEFs and the two routed databases to these rules, and
-each LEF to the database that it was written from, which it must match exactly. On the databases of the first full
-run all four comparisons passed, with 803 west, 425 east, 20 south and 219 north pins.
+The pin comparison (``make compare-pins`` on the two routed databases, ``make compare-pins-lef`` on the two LEFs and
+each LEF against the database that it was written from, which it must match exactly) holds both revisions to these
+rules. It passed in the release run with 803 west, 425 east, 20 south and 219 north pins.
 
 2.4 Abstract view
 -----------------
@@ -94,32 +106,32 @@ M9 straps of section 7.
 Port delays count from the mean clock arrival at the block's registers, so the neighbour's register is assumed to be
 clocked at that mean (section 4). A budget is the time left inside the block, which is the period less the outside
 delay and the 25 ps setup uncertainty, divided by 1.05 for OCV. Minimum delays outside are 0 ps, and hold has 8 ps of
-uncertainty.
+uncertainty. Sign-off also holds every register on a port path (1,907 of them) within 44.4 ps of the mean arrival.
 
-The budgets and the worst slack of each port group are given below, in ps. The slack was measured with OpenSTA on the
-layout and parasitics that sign-off extracted in the first full run (``build/signoff/LEVEL/layout/final.odb`` and
-``parasitics/CORNER.spef``), with ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it.
+The budgets and the worst slack of each port group are given below, in ps, at SS for setup and at FF for hold.
 
-.. run: first full run
+.. run: release run
 
 ==================  ========  ======  =============  =============  =============  =============
 Ports               Outside   Budget  Setup, SS      Setup, SS      Hold, FF       Hold, FF
                                       ``svw``        ``svw_strip``  ``svw``        ``svw_strip``
 ==================  ========  ======  =============  =============  =============  =============
-``q_*`` inputs      400       442     -0.9           +9.3           +3.1           +1.2
-``q_ready``         400       442     +23.9          +39.6          +88.3          +93.1
-``r_*``             355       485     +241.5         +297.3         +46.7          +31.6
-``m_*`` inputs      480       366     +16.3          +16.7          +1.3           +9.7
-``m_*`` outputs     480       366     +51.4          +106.3         +56.7          +73.1
-``scan_in``         400       442     +217.5         +258.6         -1.4           -3.0
-``scan_out``        400       442     +287.1         +196.7         +30.7          +52.1
-``rst_n``           888.8     n/a     +73.7          +68.7          n/a            n/a
+``q_*`` inputs      400       442     +26.3          +5.6           +0.9           +3.5
+``q_ready``         400       442     +45.6          +48.7          +73.0          +85.0
+``r_*``             355       485     +281.9         +289.9         +55.2          +49.3
+``m_*`` inputs      480       366     +20.4          +16.2          +8.8           +6.9
+``m_*`` outputs     480       366     +108.0         +139.3         +39.8          +46.4
+``scan_in``         400       442     +211.1         +214.5         +5.3           +3.2
+``scan_out``        400       442     +292.8         +273.9         +42.5          +43.6
+``rst_n``           888.8     n/a     +36.3          +30.3          n/a            n/a
 ==================  ========  ======  =============  =============  =============  =============
 
 ``rst_n`` is bounded by a maximum delay of one period from the pin to the first synchroniser stage and has no hold
 check, because it is asynchronous. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed. The
-worst ``q_*`` setup path (``q_pos_z[127]`` into the arbiter's clash terms) and the ``scan_in`` hold misses are open
-items of section 10.
+worst hold path of the base outline is a query input (``q_pos_x[111]`` into ``u_query.age0_step[689]``, +0.9 ps),
+and that is also the block's worst hold slack. Its margin rests on the minimum outside delay of 0 ps, so the
+sequencer's query registers must not be clocked earlier than the block's register mean. The worst setup slack of the
+strip revision (+0.4 ps) is on an internal path.
 
 3.2 Timing model
 ----------------
@@ -130,21 +142,25 @@ fast view takes the slow clock-to-output and hides hold at the top. No port has 
 because the model would count the clock driver's delay into every arc and a data driver's delay into its checks, and
 the top times its own drivers again.
 
-The clock insertion and a few clock-to-output arcs of the models written from the first full run are given below, in
-ps. Output arcs are tables over
-the load, and the first point of the table is given.
+The clock insertion and the range of each port group's arcs in the models of the release run are given below, in ps,
+as read by runs/tools/model_arcs.py. An output arc is a table over the load, and its first point (2.88 fF) is given.
+Input constraints count from the edge at ``clk``, so they include the block's own insertion delay.
 
-.. run: first full run
+.. run: release run
 
-============================================  =============  =============  =============  =============
-Arc                                           ``svw``        ``svw``        ``svw_strip``  ``svw_strip``
-                                              slow           fast           slow           fast
-============================================  =============  =============  =============  =============
-clock tree path at ``clk``, rise, min to max  244 to 382     144 to 225     241 to 341     148 to 212
-``clk`` to ``q_ready``, 1.44 fF               723            414            697            408
-``clk`` to ``m_req_tag[0]``, 1.44 fF          628            357            549            315
-``clk`` to ``r_skip[0]``, 0.36 fF             436            248            419            238
-============================================  =============  =============  =============  =============
+=============================  ===============  ===============  ===============  ===============
+Arc                            ``svw`` slow     ``svw`` fast     ``svw_strip``    ``svw_strip``
+                                                                 slow             fast
+=============================  ===============  ===============  ===============  ===============
+clock tree path at ``clk``     214.6 to 399.9   139.3 to 241.6   260.6 to 437.9   159.4 to 268.2
+``clk`` to ``q_ready``         711.8 to 738.9   422.2 to 441.8   737.4 to 749.6   423.7 to 440.6
+``clk`` to ``r_*``             479.2 to 559.9   274.2 to 315.9   481.2 to 560.8   271.7 to 319.7
+``clk`` to ``m_*``             455.5 to 596.3   258.9 to 330.4   471.5 to 579.2   271.8 to 323.3
+``clk`` to ``scan_out``        456.1 to 511.1   261.7 to 293.7   462.1 to 532.7   267.4 to 301.6
+``q_*`` setup, hold at most    29.1, 304.5      1.5, 180.7       32.8, 303.8      -6.2, 179.4
+``m_*`` setup, hold at most    -35.8, 259.3     -3.8, 166.8      -52.2, 260.3     -17.9, 164.2
+``scan_in`` setup, hold        -151.1, 287.5    -104.3, 169.4    -153.6, 275.6    -107.6, 173.3
+=============================  ===============  ===============  ===============  ===============
 
 The model leaves out the following, and the top must supply or check them itself:
 
@@ -152,7 +168,7 @@ The model leaves out the following, and the top must supply or check them itself
 * the OCV derates (5%, and 10% on the SRAMs) and the clock uncertainty, which ``write_timing_model`` sets aside,
 * the slew at the input pins, since setup and hold are single values taken at an ideal input slew,
 * the scan shift mode, which is timed from the netlist, the SPEF and ``svw_shift.sdc``,
-* power, and the die area (the model's area is the sum of the instances' Liberty areas, 19,768 um2 in ``svw``).
+* power, and the die area (the model's area is the sum of the instances' Liberty areas).
 
 ``VDD`` and ``VSS`` appear in the model as input pins without arcs. Paths through the SRAMs rest on their
 typical-only views, so the arcs near them are estimates.
@@ -161,48 +177,48 @@ typical-only views, so the arcs near them are estimates.
 ========
 
 There is one clock pin, ``clk``. It carries ``core_clk`` (888.8 ps) in the functional mode and ``shift_clk`` (10 ns)
-in scan shift, and there is no asynchronous clock. The tree is built of LVT cells (BUFx8 and BUFx12), and each SRAM
-has its own clock buffer on the register tree. The top balances the block as one sink with the insertion delay
-of its timing model.
+in scan shift, and there is no asynchronous clock. The tree is built of LVT cells (BUFx8 and BUFx12) without a
+non-default routing rule. The port registers are fed from points of the tree near their mean arrival, and each SRAM
+has its own clock buffer pair on the register tree (Banderole-SVW implementation plan, section 4.1). The top balances
+the block as one sink with the insertion delay of its timing model.
 
-The clock figures of the first full run are given below. Arrivals were measured with OpenSTA on the layout and
-parasitics of section 3.1, midway between early and late, and an SRAM figure is its clock pin against the register
-mean (negative is earlier). Skew, port register skew and slew are the figures of sign-off itself.
+The clock figures of the release run are given below. A register or SRAM arrival is taken midway between its early and
+late arrival, and an SRAM figure is its clock pin against the register mean (negative is earlier). The mean insertion
+delay, skew, port-register skew and slews are the sign-off command's own figures.
 
-.. run: first full run
+.. run: release run
 
-===============================================  ==========================  ==========================
-Figure                                           ``svw``                     ``svw_strip``
-===============================================  ==========================  ==========================
-mean register insertion delay, SS / TT / FF      335.6 / 245.8 / 193.8 ps    320.8 / 234.9 / 185.8 ps
-register arrivals, SS                            281.9 to 407.5 ps           280.3 to 370.9 ps
-register arrivals, FF                            159.8 to 234.1 ps           163.9 to 222.5 ps
-clock skew, SS                                   125.6 ps                    90.6 ps
-port register skew, SS (at most 44.4 ps)         45.0 ps                     35.2 ps
-level-1 SRAMs against the mean, SS / FF          +17 to +20 / +9 to +12 ps   +14 to +23 / +4 to +11 ps
-leaf SRAMs against the mean, SS / FF             -39 to -28 / -20 to -10 ps  -36 to +27 / -15 to +14 ps
-touch SRAMs against the mean, SS / FF            +7 to +20 / +7 to +10 ps    +43 to +47 / +21 to +25 ps
-clock pin slew, TT (at most 60 ps)               80.0 ps                     76.4 ps
-===============================================  ==========================  ==========================
+===============================================  ============================  ============================
+Figure                                           ``svw``                       ``svw_strip``
+===============================================  ============================  ============================
+mean register insertion delay, SS / TT / FF      375.8 / 273.7 / 216.4 ps      379.9 / 278.4 / 220.3 ps
+register arrivals, SS                            308.7 to 433.0 ps             298.6 to 465.4 ps
+register arrivals, FF                            180.0 to 253.2 ps             175.3 to 278.1 ps
+clock skew, SS                                   124.3 ps                      166.8 ps
+port-register skew, SS / FF (at most 44.4 ps)    42.5 / 24.0 ps                40.6 / 29.2 ps
+level-1 SRAMs against the mean, SS / FF          -118.2 to -29.4 /             -43.5 to -31.1 /
+                                                 -60.3 to -17.9 ps             -22.1 to -4.6 ps
+leaf SRAMs against the mean, SS / FF             -51.9 to +12.5 /              -48.4 to -24.8 /
+                                                 -18.3 to +26.1 ps             -24.6 to -1.3 ps
+touch SRAMs against the mean, SS / FF            -53.6 to -12.6 /              -55.6 to -29.4 /
+                                                 -20.8 to +18.4 ps             -25.8 to -4.1 ps
+register clock-pin slew, TT (at most 60 ps)      50.1 ps                       45.3 ps
+SRAM clock buffer input slew, SS (at most 200)   199.9 ps                      198.6 ps
+===============================================  ============================  ============================
 
-The plan clocks the SRAMs about 40 ps ahead of the registers that drive them, to meet the macros' hold by skew. The
-first full run reaches that only at the leaf banks of the base outline. The other SRAMs are clocked level with the
-registers or after them, and hold repair added 14 delay strings at macro pins, all at the touch register files.
-
-The tree of the second full run feeds each SRAM from an earlier point of the register tree through a pair of BUFx12
-cells (Banderole-SVW implementation plan, section 4.1). In the flow's estimate at SS after the tree, the SRAMs are
-clocked 10 to 90 ps ahead of the register mean in the base outline and 24 to 61 ps ahead in the strip revision, and
-the worst register clock-pin slew is 63.2 ps and 68.3 ps at SS (Run record: second full run of both levels). Those
-figures are not yet signed off.
+The plan clocks the SRAMs about 40 ps ahead of the registers that drive them, to meet the macros' hold by skew. In the
+release run most SRAMs are ahead by 12 to 118 ps at SS, and one leaf bank (``u_leaf.u_leaf_bank3``) of the base
+outline is 12.5 ps behind the mean. Hold at the macro pins is met in both levels, with the help of hold buffers
+(section 10).
 
 5. Scan and test
 ================
 
 All 12,429 flops are scan flops (SDFH) on eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Each flop inverts,
 and a chain of odd length delivers the inverse of its input. The clock gates are ICG cells whose SE pin is driven by
-``scan_en``, which lets the gated registers shift. The chains of the first full run and the test pins are given below.
+``scan_en``, which lets the gated registers shift. The chains and the test pins are given below.
 
-.. run: first full run
+.. run: release run
 
 ==========================  ===================================================================
 Item                        Value
@@ -213,11 +229,14 @@ shift clock                 ``shift_clk`` on ``clk``, 10 ns (100 MHz), 15.54 us 
 functional mode             ``scan_en`` = 0, ``test_mode`` = 0
 shift mode                  ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high
 shift port delays           4.0 ns in and out on every pin
+shift slack, SS / FF        setup +4.99 ns (``svw``) and +5.03 ns (``svw_strip``), hold +0.9 ps
+                            and +2.7 ps
 ==========================  ===================================================================
 
-The chain lengths were measured by the scan shift simulation of the base outline's routed netlist, and the strip
-revision has the same chains. ``test_mode`` bypasses the reset synchroniser, so in test ``rst_n`` resets the control
-state directly. Only the functional and shift modes are timed.
+The chain lengths were measured by the scan shift simulation (``make scan-shift``) of each level's handed-over
+netlist, which shifts a pattern through every chain and compares every bit. ``test_mode`` bypasses the reset
+synchroniser, so in test ``rst_n`` resets the control state directly. Only the functional and shift modes are timed.
+No capture mode is constrained, and no ATPG patterns are delivered.
 
 6. Reset
 ========
@@ -242,7 +261,8 @@ touch sweep, ``q_ready`` low             128 after the release
 =======================================  =======================================================
 
 The fabric must count ``m_fill_credit`` pulses from the 128th cycle after ``rst_n`` rises at the latest, or the
-first pulses are lost. It holds ``m_fill_valid`` low until the first pulse.
+first pulses are lost. It holds ``m_fill_valid`` low until the first pulse. Datapath registers are not reset, and the
+four-state simulation (``make four-state``) shows no control output unknown after a reset of 8 cycles.
 
 7. Power
 ========
@@ -263,47 +283,50 @@ M9       vertical straps over the whole core         0.8 um    4.8 um, VDD and V
 =======  ==========================================  ========  ===================================
 
 The M9 straps are the block's supply pins (42 for ``VDD``, 43 for ``VSS``). The GPU's grid must feed each strap every
-30 um along it. The sign-off takes the feed points at y = 16.08 to 166.08 um in steps of 30 um, six on each strap
+30 um along it. Sign-off takes the feed points at y = 16.08 to 166.08 um in steps of 30 um, six on each strap
 (252 for ``VDD`` and 258 for ``VSS``), in both revisions.
 
 7.2 Drop and power
 ------------------
 
-The static drop and the power of the first full run at the sustained workload run of the testbench (TT, ``clk`` at
-888 ps) are given below.
-The macros' share comes from their typical-only Liberty views and the specification's per-macro estimates, and all
-figures in the table are estimates. The drop assumes ideal supplies at the feed points. The drop of the GPU's grid up
-to them adds to it.
+The static drop and the power of the release run at the sustained workload run of the testbench (TT, ``clk`` at
+888 ps) are given below, as the sign-off command reported them. The macros' share comes from their typical-only
+Liberty views and the specification's per-macro estimates, so every figure in the table is an estimate. The drop
+assumes ideal supplies at the feed points, and the drop of the GPU's grid up to them adds to it.
 
-.. run: first full run
+.. run: release run
 
 ==================================  ======================  ======================
 Figure                              ``svw``                 ``svw_strip``
 ==================================  ======================  ======================
-static drop, ``VDD`` (at most 3%)   1.87% (13.1 mV)         1.79% (12.5 mV)
-static drop, ``VSS`` (at most 3%)   1.90% (13.3 mV)         1.10% (7.7 mV)
-power, total                        112.8 mW                112.3 mW
+static drop, ``VDD`` (at most 3%)   2.16% (15.1 mV)         2.20% (15.4 mV)
+static drop, ``VSS`` (at most 3%)   2.04% (14.3 mV)         1.29% (9.1 mV)
+power, total                        112.9 mW                112.1 mW
 SRAMs                               72.5 mW                 72.5 mW
-clock tree                          12.1 mW                 11.6 mW
+clock tree                          11.8 mW                 10.8 mW
 flops                               16.5 mW                 16.3 mW
-logic                               11.7 mW                 12.0 mW
+logic                               12.1 mW                 12.6 mW
 leakage, within the above           1.7 mW                  1.7 mW
 current on each supply              161 mA                  160 mA
 ==================================  ======================  ======================
+
+The worst ``VDD`` drop of both revisions lies at an SRAM clock buffer (``macro_clock_buffer_9``) in the touch group's
+channel.
 
 8. Vt mix
 =========
 
 The flops and the clock tree are LVT, and SLVT is used only where timing repair needed it. The cells of each
-threshold voltage in the final netlists of the first full run are given below, with taps, fill and macros left out.
+threshold voltage in the handed-over netlists are given below, with taps, fill and macros left out, as counted by
+``make check-targets``.
 
-.. run: first full run
+.. run: release run
 
 =========  ===============  =======  ===============  =======
 Vt         ``svw``          Share    ``svw_strip``    Share
 =========  ===============  =======  ===============  =======
-LVT        74,834           93.2%    74,452           93.8%
-SLVT       5,433            6.8%     4,899            6.2%
+LVT        76,258           94.0%    76,967           94.0%
+SLVT       4,883            6.0%     4,888            6.0%
 RVT        0                0%       0                0%
 =========  ===============  =======  ===============  =======
 
@@ -312,17 +335,17 @@ The specification's limit is 28% SLVT.
 9. Hand-off files
 =================
 
-``make handoff-all`` writes the views of both levels from the database that is handed over (``FINAL`` in the
-Makefile), into ``build/svw/handoff`` and ``build/svw_strip/handoff``. ``make handoff LEVEL=svw_strip`` writes one
-level. The files of each folder are given below. The GDS, the netlist and the SPEF are copies of the flow's final
-results.
+``make handoff-all`` writes the views of both levels from the database that is handed over (the ECO stage's result,
+``FINAL`` in the Makefile), into ``build/svw/handoff`` and ``build/svw_strip/handoff``. ``make handoff LEVEL=svw_strip``
+writes one level. The files of each folder are given below. The GDS, the netlist and the SPEF are copies of the ECO
+stage's results.
 
 =================  ========================================================================================
 File               Made by
 =================  ========================================================================================
-``svw.gds``        the flow's final stage, which merges the cell layouts into the routed design with KLayout
-``svw.v``          the flow's final stage (``write_verilog``), without supply pins
-``svw.spef``       the flow's final report (``extract_parasitics`` with the platform's extraction rules)
+``svw.gds``        the ECO stage (``make eco``), which merges the cell layouts into the routed design with KLayout
+``svw.v``          the ECO stage (``write_verilog``), without supply pins
+``svw.spef``       the ECO stage's report (``extract_parasitics`` with the platform's extraction rules)
 ``svw.lef``        ``write_abstract_lef -bloat_occupied_layers`` in flow/lib/handoff.tcl
 ``svw_slow.lib``   ``write_timing_model`` in flow/lib/handoff.tcl, slow corner (SS, 0.63 V, 100 C) alone
 ``svw_fast.lib``   ``write_timing_model`` in flow/lib/handoff.tcl, fast corner (FF, 0.77 V, 0 C) alone
@@ -331,9 +354,10 @@ File               Made by
 ``logs/``          the log of each of these sessions
 =================  ========================================================================================
 
-The platform's extraction rules hold one process corner, and one SPEF serves the slow, typical and fast corners. The
-SDC files are resolved against the layout and time the netlist with the SPEF. Their port delays name the register
-whose clock arrival is nearest the mean at both corners, and they need no helper script.
+The platform's extraction rules hold one process corner, and one SPEF serves the slow, typical and fast corners.
+Sign-off extracts its own parasitics for each corner. The SDC files are resolved against the layout and time the
+netlist with the SPEF. Their port delays name the register whose clock arrival is nearest the mean at both corners,
+and they need no helper script.
 
 The platform's SRAM models have no layout. The twelve macros are therefore empty cells in the GDS, under their master
 names (``fakeram7_128x64``, ``fakeram_256x128``, ``fakeregfile_128x64``). Their layouts must be merged at the chip
@@ -342,37 +366,43 @@ level.
 10. Open items and waivers
 ==========================
 
-The items that are still open are given below, each with its figure from the first full run.
+Both levels pass every check of the sign-off command. The items below are met with little margin, missed against the
+plan (not against a limit), or known weaknesses, each with its figure from the release run. None is changed in
+release 1.0, because each would move the released databases.
 
-.. run: first full run
+.. run: release run
 
 =============  ===========================================================  =====================================
 Level          Item                                                         Figure
 =============  ===========================================================  =====================================
-``svw``        setup at SS, ``q_pos_z[127]`` to the arbiter's clash terms   -0.9 ps at 4 endpoints
-``svw``        hold at FF, ``u_query.age1_step[754]``                       -2.5 ps at 5 endpoints
-``svw``        hold in shift, ``rst_n`` to the first synchroniser stage     -44.4 ps, exception since added
-``svw``        slew at output pins far from their registers and at the      41 pins over 200 ps, worst
-               issue window's scan-enable pins                              ``scan_out[7]`` at 240.9 ps
-``svw``        fanout on the scan-enable tree                               34 against 32
-``svw``        clock pin slew at one issue-window leaf                      80.0 ps at TT against 60
-``svw``        port register skew                                           45.0 ps against 44.4
-``svw``        DRC M6.W.2 on the macro grid's M5 to M8 via stacks           27 markers
-both           register correspondence with the RTL not proved              10,205 and 10,204 of 12,166 matched
-``svw_strip``  hold at FF, ``scan_in[0]``                                   -3.0 ps at 2 endpoints
-``svw_strip``  slew over 200 ps at SS                                       17 pins, worst 209.4 ps
-``svw_strip``  clock pin slew                                               76.4 ps at TT against 60
-``svw_strip``  DRC M6.W.2 on the macro grid's via stacks                    18 markers
-``svw_strip``  one SRAM input that differs from the RTL,                    1 of 1,436 inputs
-               ``u_touch.u_touch_bank0.u_ram/ren_in``
+both           clock skew at SS (no limit, but it drives the hold cells)    124.3 ps and 166.8 ps
+both           hold cells, against the plan's 2,000                         4,413 and 4,650
+both           SRAM clock offsets against the plan's 40 ps ahead            2 to 83 ps and 22 to 55 ps ahead in
+                                                                            the flow's estimate at the tree step,
+                                                                            12.5 ps behind to 118.2 ps ahead and
+                                                                            24.8 to 55.6 ps ahead on the routed
+                                                                            layout at SS (section 4)
+both           SRAM clock buffer input, a clock net at the data-slew limit  199.9 ps and 198.6 ps against 200
+both           port-register skew                                           42.5 ps and 40.6 ps against 44.4
+both           fanout                                                       32 against 32
+``svw``        hold at FF                                                   +0.9 ps
+``svw_strip``  setup at SS                                                  +0.4 ps
+both           ``constraints/shift.sdc`` loads the ``m_*`` outputs with     4 fF against 10 fF, as the interface
+               less than ``constraints/func.sdc``                           specification's section 3.2 gives the
+                                                                            shift mode
+both           ``q_ready`` during reset entry                               high for about one cycle
+both           one surviving mutant (reset value of ``recent_valid``)       29 of 30 caught
 =============  ===========================================================  =====================================
 
-Each item has a fix in the flow of the second full run (output registers at their pins, a planned scan-enable tree,
-leaves split and restrung, eight-row via stacks in the macro grid, register names kept by synthesis, and an ECO stage
-on the routed database), but that run has not yet been through sign-off.
-
 ``q_ready`` can be high for about one cycle after ``rst_n`` falls, while the internal reset is already asserted. The
-interface specification makes a transfer in that cycle void, and the integrator must not rely on it.
+interface specification makes a transfer in that cycle void, and the integrator must not rely on it. The surviving
+mutant is proved equivalent at the leaf outputs by ``make formal-mutant``, with the SRAM read data treated as free
+and equal in both copies, and sign-off still counts it as a survivor. The README lists the flow's own open items.
+
+Sign-off reports what its checks leave out, and the top must cover these itself. The kit's DRC deck ran on 84 of the
+base outline's 420 windows and 76 of the strip revision's 378. ASAP7 has no LVS deck, so the layout's metal and vias
+were traced to the cells' pins and no device was extracted. The SRAMs have no layout and were taken as their LEF pins.
+Equivalence was proved with ``scan_en`` and ``test_mode`` at 0.
 
 The waivers and exceptions of both levels are given below, each with its reason.
 

@@ -44,8 +44,9 @@ Parameter          Value      Meaning
 -------------
 
 Lane fields are flat packed vectors, with lane n in bits ``[n*w +: w]`` of a field of w bits a lane. Inputs are
-sampled and outputs are driven on the rising edge of ``clk``. Every output except ``q_ready`` is driven directly from a
-register, and ``q_ready`` is decoded from registered state only.
+sampled and outputs are driven on the rising edge of ``clk``. Every functional output except ``q_ready`` is driven
+from a register through its port buffer alone, and ``q_ready`` is decoded from registered state only. ``scan_out[i]``
+is driven by the last flop of chain i, which also feeds its functional loads.
 
 =====================  ====  =====  ====  =====================================================================
 Port                   Dir   Width  Edge  Meaning
@@ -87,7 +88,8 @@ Port                   Dir   Width  Edge  Meaning
 ---------------
 
 The block is timed in two modes on its one clock pin. Setup is timed at SS, 0.63 V and 100 C and hold at FF, both
-with 5% OCV on every cell and net. The clock of each mode and the pin states that select it are given below.
+with 5% OCV on every standard cell and net and 10% on the SRAM macros, whose views are typical only. The clock of
+each mode and the pin states that select it are given below.
 
 =====  ========================  =================  ================  =============  ===========
 Mode   Clock on ``clk``          Setup uncertainty  Hold uncertainty  ``test_mode``  ``scan_en``
@@ -108,13 +110,15 @@ Ports                                                  Dir   Outside delay  Load
 ``r_*``                                                out   355 ps         4 fF
 ``m_*`` inputs                                         in    480 ps
 ``m_*`` outputs                                        out   480 ps         10 fF
-``test_mode``, ``scan_en``, ``scan_in``                in    400 ps
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``     in    400 ps
 ``scan_out``                                           out   400 ps         4 fF
 =====================================================  ====  =============  ======
 
 In the shift mode every input and output has an outside delay of 4.0 ns, and every output a load of 4 fF.
-``test_mode`` and ``scan_en`` are constant within a mode. ``rst_n`` is asynchronous in both modes, so its path from
-the pin to the first synchroniser stage is bounded by one period of the mode's clock and has no hold check. The budgets
+``test_mode`` and ``scan_en`` are constant within a mode. ``rst_n`` is asynchronous in both modes, so its paths from
+the pin are bounded by one period of the mode's clock and have no hold check. In the functional mode the only such
+path ends at the first synchroniser stage. In the shift mode ``test_mode`` bypasses the synchroniser, so the bound
+covers every path from ``rst_n`` into the control state. The budgets
 that these delays leave inside the block are derived in the Banderole-SVW implementation plan, section 9.
 
 4. Query and result beats
@@ -296,8 +300,8 @@ not active ends the count, because the pointer may then pass it.
 
 A lookup misses when its leaf node is present in the level-1 word and the leaf row does not hold it. The lane returns
 ``r_retry``. If the node is not in the pending-fill table and an entry is free, any free entry is allocated and a
-fill request (``m_req_kind`` 0, ``m_req_addr`` the leaf node ID, ``m_req_tag`` the entry number) is queued to the memory
-port. Up to four nodes, one per leaf bank, can be allocated in one cycle, lowest bank first while entries last. A
+fill request (``m_req_kind`` 0, ``m_req_addr`` the leaf node ID, ``m_req_tag`` the entry number) is flagged for the
+memory port. Up to four nodes, one per leaf bank, can be allocated in one cycle, lowest bank first while entries last. A
 node already pending, or a miss with the table full, sends no request. A stale entry still counts as pending, so its
 node is requested again only after the stale fill has returned and freed the entry. A lane that misses just before
 its node's fill is written can request the node again, and the second fill rewrites the same word.
@@ -368,8 +372,9 @@ not change. Fill requests and touch rows share the port, and their order is free
 
 ``rst_n`` is asynchronous at the pin and is sampled by a two-flop synchroniser, whose output resets the control state
 synchronously. The control state is the root masks, the leaf valid and fresh bits, the issue window, the pipeline
-valid bits, the pending-fill table, the fill buffer, the request queue, the credit count, the drain state and the
-priority pointer. Datapath registers and the SRAM contents are not reset.
+valid bits, the pending-fill table with its request flags, the fill buffer, the credit count, the touch sweep and
+drain state, the priority pointer, and the one-bit result flags and request controls named at the end of this section.
+Datapath registers and the SRAM contents are not reset.
 
 ``rst_n`` must stay low for at least ``RESET_CYCLES`` = 8 cycles. This covers the two synchroniser stages, one
 cycle of uncertain sampling and the output registers, so every output is quiet for at least four cycles before

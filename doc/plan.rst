@@ -9,12 +9,13 @@ Banderole-SVW implementation plan
 1. Design
 =========
 
-Banderole-SVW is a flat ASAP7 block of about 72,000 standard cells and twelve SRAM macros, clocked at 1.125 GHz.
-Each beat on the west edge carries up to eight lane steps from the ray-march sequencer. The block resolves up to
-K = 4 lane steps a cycle against the root masks, the level-1 table and the leaf cache, and returns every beat whole on
-the east edge a fixed L = 12 cycles after acceptance. Leaf fills and touch rows use the memory port on the north edge.
-Ports, encodings and ordering are defined in the Banderole-SVW interface specification, which takes precedence over
-this plan where the two differ.
+Banderole-SVW is a flat ASAP7 block with twelve SRAM macros, clocked at 1.125 GHz. Synthesis maps it to 73,003 standard
+cells, and the base outline holds 81,141 placed cells once taps, the clock tree and repair are added (Run record: third
+full run of both levels, section 6). Each beat on the west edge carries up to eight lane steps from the ray-march
+sequencer. The block resolves up to K = 4 lane steps a cycle against the root masks, the level-1 table and the leaf
+cache, and returns every beat whole on the east edge a fixed L = 12 cycles after acceptance. Leaf fills and touch rows
+use the memory port on the north edge. Ports, encodings and ordering are defined in the Banderole-SVW interface
+specification, which takes precedence over this plan where the two differ.
 
 One frozen scan-inserted netlist is placed and routed in two outlines. The base outline (level ``svw``, 49%
 utilization) ships in the current stepping. The strip revision (level ``svw_strip``, 55% utilization) cedes a
@@ -29,31 +30,41 @@ Every unit is one module in its own file. The units and their contents are liste
 ===================  ======  ==================================================================================
 Module               Copies  Contents
 ===================  ======  ==================================================================================
-``svw``              1       top level, unit instances and the stage alignment between them
+``svw``              1       top level, unit instances, five slot stages and the root bit registers
 ``svw_pkg``          1       package with the parameters and the address field functions
 ``svw_query``        1       issue window of three beats, pair terms, parallel arbiter, priority pointer,
-                             expiry, issue crossbar onto K slots, ``q_ready``
-``svw_config``       1       decode and execution of configuration packets
+                             expiry, issue crossbar onto K slots, bank rows and enables
+``svw_ready``        1       decode of ``q_ready`` from registered state
+``svw_config``       1       execute register and opcode decode of configuration packets, level-1 write
+                             merged onto the bank port
 ``svw_root``         1       root masks of eight volumes (512 flops) and the root bit of each slot
-``svw_l1``           1       level-1 bank addresses and writes, bank output registers, child bit of each slot
-``svw_leaf``         1       leaf bank addresses, 1,024 valid and 1,024 fresh flops, fill writes, invalidate,
-                             bank output registers
+``svw_l1``           1       level-1 macro input registers and writes, child bit select and register of each slot
+``svw_leaf``         1       leaf macro input registers, 1,024 valid and 1,024 fresh flops, fill writes,
+                             invalidate, bank output registers, fresh clear of a hit
 ``svw_lane``         K       bank word select, tag compare, classification, masked popcount, brick address
-``svw_skip``         K       exit distance per axis, three 16 x 16 multiplies, minimum and saturation
-``svw_result``       1       result alignment buffer, expired lanes, result register, pipeline-empty flag
-``svw_fill``         1       pending-fill table (8 entries), request queue, fill buffer (4 slots) and credits,
-                             stale marking, kills, fresh wait
+``svw_skip``         K       boundary offset and magnitude per axis, three carry-save multiplies, ceiling,
+                             saturation and minimum
+``svw_result``       1       class delay to the skip output, alignment register, expired lanes, result
+                             register, pipeline-empty flag
+``svw_fill``         1       misses by leaf bank, pending-fill table (8 entries) with its request pick, fill
+                             buffer (4 slots) and credits, stale marking, drops, fresh wait
 ``svw_touch``        1       four touch banks, touch sets, clear after reset, drain
 ``svw_mport``        1       request channel arbitration and the ``m_req_*`` registers
 ``svw_l1_ram``       4       wrapper of one level-1 macro
 ``svw_leaf_ram``     4       wrapper of one leaf macro
 ``svw_touch_ram``    4       wrapper of one touch macro
-``svw_clock_gate``   many    wrapper of the ICG cell, one for each gated register group
+``svw_clock_gate``   114     wrapper of the ICG cell, one for each gated register group
 ``svw_reset_sync``   1       two-flop reset synchroniser with the test-mode bypass
 ===================  ======  ==================================================================================
 
-Clock gates serve the wide datapath register groups that load under a valid or an enable: the lane and skip stage
-registers, the bank output registers and the issue-window payload. Control flops are not gated.
+The ready decode is a module of its own, which synthesis keeps, because logic shared with the arbiter had put
+``q_ready`` 77 ps over its budget.
+
+Clock gates serve the register groups that load under a valid or an enable. These are the issue-window payload, the
+slot stages, the lane, skip and result stage registers, the level-1 and leaf write data, the bank output registers,
+the pending-fill entries, the fill-buffer slots, the memory-port request register and the root mask of each volume.
+A root mask's gate also opens during reset, which clears the mask. Valid bits, counters, pointers and the other
+control flops are on the ungated clock.
 
 2. Pipeline
 ===========
@@ -63,12 +74,12 @@ registers, the bank output registers and the issue-window payload. Control flops
 
 A beat is captured into the issue window at its accepting edge. The window holds up to two beats besides the one being
 captured, and each beat's lanes can be granted in the W = 2 cycles that follow. ``q_ready`` is formed by a few gates
-from registered state, and never from the grant vector, the reset or an input. It is high in a cycle when the pending
-lane count P, taken after the grants of the edge that began the cycle and including a beat accepted at that edge,
-satisfies P <= (W + 1) x K - 8 = 4. Full conflict-free beats of eight lanes are then accepted one in every two cycles,
-which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low from the first edge of a reset
-until the touch sweep ends, during a drain, and while a fill that may write has waited four cycles for a leaf bank
-(Banderole-SVW interface specification, section 4.1).
+from registered state in ``svw_ready``, and never from the grant vector, the reset or an input. It is high in a cycle
+when the pending lane count P, taken after the grants of the edge that began the cycle and including a beat accepted at
+that edge, satisfies P <= (W + 1) x K - 8 = 4. Full conflict-free beats of eight lanes are then accepted one in every
+two cycles, which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low from the first edge of
+a reset until the touch sweep ends, during a drain, and while a fill that may write has waited four cycles for a leaf
+bank (Banderole-SVW interface specification, section 4.1).
 
 At K = 4 the limit is below the eight lanes of one beat, so a single beat can pass it alone. Two registered terms
 cover this: one for a beat captured with more than four active lanes, and one for the older beat when more than four
@@ -102,28 +113,38 @@ Cycle       Units                 Work                                          
 ==========  ====================  ======================================================  ========================
 0           ``svw_query``         port capture, same-node and same-bank terms against     issue window
                                   the held lanes
-g           ``svw_query``         grant, expiry, execution of a configuration beat        grant register
+g           ``svw_query``,        grant, expiry, execution of a configuration beat        grant and execute
+            ``svw_config``                                                                registers
 g+1         ``svw_query``,        issue crossbar onto K slots, bank rows and enables,     macro input and slot
-            ``svw_root``,         root bit, choice of a waiting fill for a leaf bank      registers
-            ``svw_fill``          that the group leaves free, stale marking by an
-                                  invalidate
-g+2         ``svw_l1``,           macro access, leaf valid and fresh flops read, fill     macros, valid and fresh
-            ``svw_leaf``          write and invalidate clear (the clear wins)             flops
-g+3         ``svw_l1``,           macro clock-to-output and the wire to the channels      bank output registers
-            ``svw_leaf``
+            ``svw_fill``          choice of a waiting fill for a leaf bank that the       registers
+                                  group leaves free, stale marking by an invalidate
+g+2         ``svw_l1``,           macro access, leaf valid flops read, root bit read      macros, valid and fresh
+            ``svw_leaf``,         from the slot register, fill write and invalidate       flops, root bit register
+            ``svw_root``          clear (the clear wins)
+g+3         ``svw_l1``,           macro clock-to-output and the wire to the channels,     leaf bank output
+            ``svw_leaf``          child bit select                                        registers, child and
+                                                                                          root bits
 g+4         ``svw_lane``          broadcast of four leaf words and the child bits to      lane input registers
-                                  the K lane units
-g+5         ``svw_lane``          word select, tag compare, child and brick bits,         class registers
-                                  classification, masked popcount
-g+6         ``svw_lane``,         brick address add, touch set, fill request, fresh       address registers, skip
-            ``svw_skip``,         clear on a hit, distance to the boundary per axis       stage 1
-            ``svw_touch``,
-            ``svw_fill``
-g+7, g+8    ``svw_skip``          three 16 x 16 multiplies over two cycles                skip stages 2 and 3
-g+9         ``svw_skip``,         ceiling, minimum of three, saturation                   alignment entry, or the
+                                  the K lane units, bank word select, tag compare,
+                                  brick bit and the mask below it
+g+5         ``svw_lane``          classification, masked popcount in four quarter counts  class registers
+g+6         ``svw_lane``,         brick address add, touch set, misses gathered by leaf   address, skip operand,
+            ``svw_skip``,         bank, fresh clear on a hit, boundary offset and         miss and touch write
+            ``svw_touch``,        magnitude per axis                                      registers
+            ``svw_fill``,
+            ``svw_leaf``
+g+7         ``svw_skip``,         carry-save trees of the three products, pending-fill    skip carry-save register,
+            ``svw_fill``          table lookup and allocation                             table entries
+g+8         ``svw_skip``          final add, ceiling and saturation                       skip term register
+g+9         ``svw_skip``,         minimum of three                                        alignment entry, or the
             ``svw_result``                                                                result register if g = W
 12          ``svw_result``        result register drives ``r_*``                          (sampled at edge 12)
 ==========  ====================  ======================================================  ========================
+
+The lane unit selects its bank's word and compares the tag ahead of its input register, so that the register holds
+one leaf word instead of four. Each skip unit multiplies the 14-bit offset inside the cell by the 16-bit magnitude of
+the reciprocal direction and adds the magnitude once more, which gives n x abs(d) for n = offset + 1 without an
+incrementer.
 
 Lanes granted in cycle 1 wait one cycle in their beat's alignment entry and join the lanes of cycle 2 in the result
 register at edge 11. Expired lanes make no bank access and are filled in as retries by ``svw_result``.
@@ -156,11 +177,11 @@ touch bits     4      ``fakeregfile_128x64``  128x64   8.36 x 33.60   one read p
 The macro area is 4 x 361.2 + 4 x 1,404.5 + 4 x 280.9 = 8,186 um2. A leaf word uses 101 of its 128 bits (brick mask,
 base and tag), and the rest is written as zero.
 
-All three are the platform's abstract models with a typical-only Liberty view, so every macro timing and power figure
-in this plan is an estimate. The power figures are the specification's. Clock-to-output is 218 ps, and setup and hold
-are 50 ps at every corner. Sign-off derates typical-only views by 10%, which gives 240 ps of clock-to-output and 55 ps
-of setup and hold. Every signal pin is on M4 at the left edge of the macro, and the supply pins are M4 stripes across
-its full width.
+All three are the platform's abstract models with a typical-only Liberty view, so every macro timing and power figure in
+this plan is an estimate. The power figures are the specification's. Clock-to-output is 218 ps, and setup and hold are
+50 ps at every corner. The constraints derate the typical-only views by 10%, twice the standard-cell derate, as sign-off
+requires. That gives 240 ps of clock-to-output and 55 ps of setup and hold. Every signal pin is on M4 at the left edge
+of the macro, and the supply pins are M4 stripes across its full width.
 
 The project writes the simulation models of all three macros. The platform ships an empty stub of
 ``fakeram7_128x64``, a ``fakeregfile_128x64`` model with the ports of a single-port RAM, and a ``fakeram_256x128``
@@ -184,18 +205,26 @@ The design is flat, so there is no hierarchy to time across and every path is ti
 built of LVT cells. Port registers stay near the mean clock arrival of the tree, because the port budgets count from
 it.
 
-The path from ``rst_n`` to the first synchroniser stage is bounded by a maximum delay and has no hold check, because
-the pin is asynchronous. That exception carries its written reason in the constraints.
+The flow reads the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift
+paths. There ``scan_en`` has no setup check, since sign-off times it in both modes.
+
+The path from ``rst_n`` to the first synchroniser stage is bounded by one period and has no hold check, because the
+pin is asynchronous. In the shift mode ``test_mode`` bypasses the synchroniser, and the same bound of one shift
+period covers every path from ``rst_n``. Each exception carries its written reason in the constraints. The flow
+counts the 400 ps input delay and the reference register's clock arrival into the functional bound, so its global
+route reports ``rst_n`` 9.8 ps short in the base outline and 7.6 ps short in the strip revision. Sign-off times the
+bound alone and passes it (Run record: third full run of both levels, sections 4 and 6).
 
 4.1 Clock tree
 --------------
 
 The tree is built by the flow's tree builder, without its non-default routing rule, and then corrected in five steps
-after it. The builder's rule (double spacing, one rule for each gate's subtree, 116 rules on 237 nets) made every pass
-of the detailed router three to eight times slower and left the router's last markers on the gated clock nets against
-the rails (Run record: third full run of both levels, section 2). The targets below are for the
-flow's estimate at SS, with clock wires on M5 (19 ohm/um rather than the platform's average of 51 ohm/um). The slew
-bar is sign-off's, at TT.
+after it. The builder's rule (double spacing, one rule for each gate's subtree, 116 rules on 237 nets) left the
+router's last markers on the gated clock nets against the rails (Run record: sign-off of the second full run's base
+outline, and its ECO, section 3). Without it the detailed route of the base outline took 19 min 51 s instead of
+3 h 54 min (Run record: third full run of both levels, section 2). The targets below are for the flow's estimate at
+SS, with clock wires on M5 (19 ohm/um rather than the platform's average of 51 ohm/um). The slew bar is sign-off's,
+at TT.
 
 =====================================  ===================  ==============================================================
 Figure                                 Target               Means
@@ -224,7 +253,7 @@ The steps after the builder are these.
 - The registers on port paths (1,908, found from the data ports' fan-out and fan-in with the clock and ``scan_en``
   left out) are brought near their own mean arrival, since sign-off holds them within 44.4 ps of it. A clock gate
   whose port registers lie more than 20 ps off on average gets a BUFx12 feed in front of its clock pin, placed at the
-  driver of the free-tree net that cancels the error; then each clock net whose port registers are still more than
+  driver of the free-tree net that cancels the error. Then each clock net whose port registers are still more than
   20 ps off gets such a feed in front of its driver, from a net of its own branch that is not below a fed net. The
   feed carries the long wire, so its source gains one pin only. Sources lie within 120 um, and a source is chosen by
   its arrival plus 0.0019 ps/um2 times the wire's length squared, the delay read off the feeds of a tree step (3 ps at
@@ -235,9 +264,31 @@ The steps after the builder are these.
 The macro offset is aimed at 40 ps ahead of the mean, so that their hold is met by skew and not by delay cells. At the
 fast corner a scan flop's clock-to-output is about 30 to 40 ps, against 55 ps of derated macro hold and 8 ps of
 uncertainty. The early clock costs the register-to-macro paths the same time, which they can spare since they hold
-only wire, and gives the macro read stage as much. The placement estimate of each feed is coarse, so the twelve macros
-land between 10 and 90 ps ahead in the base outline and between 24 and 61 ps ahead in the strip revision. The figures
-at each stage are in the Run record: second full run of both levels.
+only wire, and gives the macro read stage as much. The placement estimate of each feed is coarse, so the macros do
+not all land at 40 ps.
+
+The figures of the third full run against these targets are given below (Run record: third full run of both levels,
+sections 4 and 6). The macro offsets and the port-register spread are the flow's estimates after the tree step. The
+other figures are sign-off's, on the handed-over databases.
+
+=====================================  ===================  =============================  =============================
+Figure                                 Target               Base outline                   Strip revision
+=====================================  ===================  =============================  =============================
+mean clock arrival, SS                 450 ps at most       375.8 ps                       379.9 ps
+clock skew, SS                         60 ps, 1st to 99th   124.3 ps                       166.8 ps
+flop and gate clock-pin slew at TT     60 ps at most        50.1 ps                        45.3 ps
+macro clock offset                     40 ps ahead          2 to 83 ps ahead               22 to 55 ps ahead
+port registers from their mean         20 ps at most        +35.1 ps, 10 over 20 ps        +32.0 ps, 116 over 20 ps
+port-register skew at SS, sign-off     44.4 ps at most      42.5 ps                        40.6 ps
+=====================================  ===================  =============================  =============================
+
+Three planned figures are missed, and each stays open. The plan expected the macros 40 ps ahead of the flops' mean,
+and the third full run placed them 2 to 83 ps ahead in the base outline and 22 to 55 ps ahead in the strip revision.
+The plan expected at most 60 ps of skew from the 1st to the 99th percentile. The third full run recorded no
+percentile figure, and sign-off's clock skew at SS was 124.3 ps and 166.8 ps. The plan expected every port register
+within 20 ps of the port registers' mean in the flow's estimate, and the third full run left 10 and 116 of them
+further off. Sign-off's own bar of 44.4 ps is met with 1.9 ps and 3.8 ps to spare, and the flow's estimate reads 7 to
+9 ps below sign-off's.
 
 5. Reset
 ========
@@ -250,11 +301,13 @@ the two-flop synchroniser in ``svw_reset_sync``, whose output resets the control
 reset is used because ASAP7 has no scan flop with an asynchronous reset.
 
 Only control state is reset: the root masks, the leaf valid and fresh bits, the issue window, the pipeline valid bits,
-the pending-fill table, the fill buffer, the request queue, the credit count, the drain state and the priority
-pointer. Datapath registers and the SRAM contents are not reset, because a reset gate in front of each of about
-12,300 flops would add thousands of cells and a gate delay to every stage. A reset drops every beat, fill, request and
-drain in progress, and no beat accepted before it returns a result after it. While ``rst_n`` is low the fill fabric
-resets its own end of the memory port, as the Banderole-SVW interface specification, section 10, requires.
+the pending-fill table with its request flags, the fill buffer, the credit count, the touch sweep and drain state, the
+priority pointer, and the one-bit result flags (``r_active``, ``r_resident``, ``r_retry``) and request controls
+(``m_req_kind``, ``m_req_last``). The root masks are cleared through their clock gates, which reset opens. Datapath
+registers and the SRAM contents are not reset, because a reset gate in front of most of the 12,429 flops would add
+thousands of cells and a gate delay to every stage. A reset drops every beat, fill, request and drain in progress, and
+no beat accepted before it returns a result after it. While ``rst_n`` is low the fill fabric resets its own end of the
+memory port, as the Banderole-SVW interface specification, section 10, requires.
 
 After the synchroniser releases, ``svw_touch`` clears the four touch banks in 128 cycles. ``q_ready`` rises when that
 sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count credit pulses from the 128th cycle after
@@ -263,6 +316,10 @@ sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count cred
 In test mode (``test_mode`` high) the synchroniser is bypassed so that ``rst_n`` resets the control state directly.
 ``q_ready`` therefore has no reset term. Reset sets the sweep flag at the next edge and the flag holds ``q_ready``
 low, so ``rst_n`` never reaches ``q_ready`` between clock edges.
+
+Note that ``q_ready`` can still be high in the first cycle of the internal reset, because the sweep flag is set only at
+the end of that cycle. A beat accepted at that edge is dropped with the rest of the window. ``rst_n`` is low in that
+cycle, so the interface specification makes the transfer void. The RTL is frozen, so this stays as built.
 
 5.2 Minimum length
 ------------------
@@ -297,13 +354,16 @@ eight chains.
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flop. With 12,429 flops a chain
 is 1,553 or 1,554 flops long, which takes 15.5 us to load at 100 MHz. SDFH has only an inverted output, so every
 chain inverts at each flop, and the pattern at ``scan_out[i]`` is the inverse of the one at ``scan_in[i]`` when the
-chain length is odd. No chain ends on the first stage of the reset synchroniser.
+chain length is odd.
 
-Each chain ends on the free flop nearest its ``scan_out`` pin, so the output wire is a few microns long, and neither
-synchroniser stage may end a chain.
+Each chain ends on the free flop nearest its ``scan_out`` pin, so the output wire is a few microns long. Neither
+synchroniser stage may end a chain, and the second stage follows the first directly in its chain. The last flop of a
+chain also feeds its functional loads, and the ECO stage adds a buffer at every output pin whose net also feeds
+logic, so that no ``scan_out`` pin meets logic without a buffer between.
 
 The clock gates are ICG cells with SE driven by ``scan_en``, so every gated register shifts. In the RTL ``scan_out``
-is tied low until the chains are stitched.
+is tied low until the chains are stitched. In the third full run the scan shift simulation passed through all eight
+chains of both levels (Run record: third full run of both levels, section 6).
 
 ``scan_en`` drives 12,543 SE pins of the scan flops and clock gates. Its tree is built after global placement, by
 location, from the port upward: up to 24 sinks on each leaf buffer, then 8, 6, 4 and 3 children a level, with one root
@@ -317,9 +377,9 @@ scan-inserted netlist is written before the tree, so each level builds its own t
 7.1 Outline
 -----------
 
-The outline is derived from the areas below and was frozen with the RTL (section 7.5). The standard-cell area is that of the K = 4
-netlist after global placement, with its scan flops, port buffers, repair buffers and tap cells, which is also the
-area that the floorplan check holds to the target utilization. The core lies 1.08 um inside the die on every side.
+The outline is derived from the areas below and was frozen with the RTL (section 7.5). The standard-cell area is that of
+the K = 4 netlist after global placement, with its scan flops, port buffers, repair buffers and tap cells, which is also
+the area that the floorplan check holds to the target utilization. The core lies 1.08 um inside the die on every side.
 
 =========================================  ==================  ==================
 Item                                       Base outline        Strip revision
@@ -339,6 +399,8 @@ The first derivation assumed about 8,700 um2 of standard cells and gave an outli
 placed at 57.2% there, because scan flops, port buffers and repair add about 2,400 um2 to the 8,481 um2 of the
 trial synthesis, so the outline was enlarged to the figures above. The base die is the near-square rectangle, no more
 than 1.1 times as wide as it is tall. The strip revision keeps the width and moves the north edge south by 21.06 um.
+In the third full run the placed design filled 49.6% and 55.8% of the two cores after global placement, a little
+above the estimate (section 7.5).
 
 7.2 Macro row
 -------------
@@ -371,12 +433,12 @@ cell, so every cell there lies within 30 um of a tap.
 
 The lane datapath runs below the macro row, from the query logic at the west edge to the result registers at the east
 edge, in the order of the lanes. Every register that drives an output port is placed before global placement on a free
-site 1.5 um inside the core edge of its pin, in the order of the pins, and held there while the rest is placed. The
-425 result registers lie along the east edge and the 86 memory-port registers in the rows above the macros and at the
-tops of the channels, so no output wire is longer than a few microns. The leaf words come down from the channels of leaf pairs A and B to the lane units,
-and the child bits from the level-1 channel. Above the macro row the halo leaves three rows (0.81 um) under the north
-pins. Below the row and its halo the lane band is about 103 um tall in the base outline and 82 um in the strip
-revision.
+site 1.5 um inside the core edge of its pin, in the order of the pins, and held there while the rest is placed. The 425
+result registers lie along the east edge and the 86 memory-port registers in the rows above the macros and at the tops
+of the channels, so no output wire is longer than a few microns. The leaf words come down from the channels of leaf
+pairs A and B to the lane units, and the child bits from the level-1 channel. Above the macro row the halo leaves three
+rows (0.81 um) under the north pins. Below the row and its halo the lane band is about 103 um tall in the base outline
+and 82 um in the strip revision.
 
 7.4 Pins
 --------
@@ -399,7 +461,8 @@ at 143.2 um in the base and 122.1 um in the strip. The densest band is the west 
 
 In the strip revision the west, east and south pins keep their layer and position. The north pins keep their layer,
 order and x position on the new edge, and the macro row moves south with the edge. The pin comparison between the two
-revisions checks these rules.
+revisions checks these rules, on the routed databases (``make compare-pins``) and on the two LEFs (``make
+compare-pins-lef``). Both passed in the third full run (Run record: third full run of both levels, section 6).
 
 7.5 RTL freeze and outlines
 ---------------------------
@@ -407,9 +470,18 @@ revisions checks these rules.
 The RTL is frozen at commit 574d60f, the last change that the first full run called for (review row RF-06). A later
 change to the function goes in as an ECO on the routed database, and the frozen RTL and scripts stay as they are.
 
-The outlines below are read from the routed databases of the first full run. They were chosen for 49% and 55%
-utilization, which the placed designs reach within one point. The clock tree and hold repair then add about three
-points in each outline.
+Each level is built by ``make`` in the flow's stages, from synthesis to GDS, and then through the ECO stage. The strip
+revision reads the base outline's scan-inserted netlist and is neither synthesized nor stitched again, but it builds its
+own scan-enable tree and clock tree from its own placement. The ECO stage works on the routed and extracted database and
+changes as few cells as it can. It sizes up the drivers of slew misses before it adds any buffer, buffers the output
+pins that need it, repairs setup with no margin and hold with a margin of 5 ps, legalizes only the changed cells and
+reroutes only their nets and the wires that cross them on M1 and M2. Its database is the one that is handed over and
+signed off. In the third full run it changed 45 cells in the base outline and 26 in the strip revision (Run record:
+third full run of both levels, section 5).
+
+The outlines below are read from the sign-off of the third full run. They were chosen for 49% and 55% utilization,
+which the placed designs reach within one point. The clock tree and hold repair then add between two and three
+points in each outline. The die areas stand as the outline goals of the specification's limits.
 
 ===========================================  ==================  ==================
 Item                                         Base outline        Strip revision
@@ -418,36 +490,38 @@ die width (um)                               205.20              205.20
 die height (um)                              194.40              173.34
 die area (um2)                               39,890.9            35,569.4
 core area (um2)                              39,032.4            34,756.4
-utilization after global placement           49.2%               55.5%
+utilization after global placement           49.6%               55.8%
+utilization, routed                          51.9%               58.4%
 ===========================================  ==================  ==================
 
 8. Power grid
 =============
 
-The grid has M1 and M2 rails under the standard-cell rows and vertical straps on M9 across the whole core. Signals
-route on M1 to M7 only. Each M9 strap drops a single-column via stack to every rail it crosses. Over the macro row a
-macro grid adds M5 straps (0.12 um at 2.4 um) on the macros' M4 supply stripes and M8 straps (1.2 um at 5.4 um, 1.5 um
-apart) that join M5 to M9. A core-wide M8 layer was left out because the grid generator would not join the rails
-between M8 straps to M9 through it.
+The grid has M1 and M2 rails under the standard-cell rows and vertical straps on M9 across the whole core. The router
+takes signals on M2 to M7, above the cell pins on M1, so no signal leaves M1 to M7. Each M9 strap drops a single-column
+via stack to every rail it crosses. Over the macro row a macro grid adds M5 straps (0.12 um at 2.4 um) on the macros' M4
+supply stripes and M8 straps (1.2 um at 5.4 um, 1.5 um apart) that join M5 to M9. A core-wide M8 layer was left out
+because the grid generator would not join the rails between M8 straps to M9 through it.
 
 Each crossing of an M5 and an M8 strap carries one column of V5 to V7 cuts at a pitch of 0.34 by 0.08 um. The M6 and
 M7 pads of such a stack are as tall as its cut array, and M6 may be at most 0.64 um wide (M6.W.2), so the array is
 limited to eight rows, which gives 7 x 0.08 + 0.054 = 0.614 um. The fifteen rows that fit under a 1.2 um strap would
 stand 1.174 um tall. An exact 0.64 um would break M6.W.3, which forbids even multiples of 32 nm. Narrower M8 straps
 were not taken, because pairs of 0.544 um straps need 1.0 um between them (M8.S.8), 6.2 um for each pitch, and would
-carry no more cuts per crossing. With eight cuts on each via level a stack has about 3.5 ohms instead of 1.9 ohms, which
-adds about 0.3 mV at the mean stack current of 0.17 mA and at most 3.5 mV at the 2 mA stacks over the leaf banks. The GPU's grid feeds each supply every 30 um along every M9 strap, and those points are the sign-off
-power sources. The block is flat, so the whole of the specification's 3% IR-drop limit is this level's, which is 21 mV
+carry no more cuts per crossing. With eight cuts on each via level a stack has about 3.5 ohms instead of 1.9 ohms,
+which adds about 0.3 mV at the mean stack current of 0.17 mA and at most 3.5 mV at the 2 mA stacks over the leaf
+banks. The GPU's grid feeds each supply every 30 um along every M9 strap, and those points are the sign-off power
+sources. The block is flat, so the whole of the specification's 3% IR-drop limit is this level's, which is 21 mV
 on each supply at 0.7 V.
 
-The power at TT is about 45 mW, or 64 mA on each supply. The macros draw 22.4 mW by the specification's estimates
-(4 x 1.2 + 4 x 3.2 + 4 x 1.2 mW) and the logic and clock about 22.6 mW. The current densities are about 1.9 uA/um2 in
-the lane band, 3.3 uA/um2 over a leaf macro and 6.1 uA/um2 over a touch macro. Twice the lane-band average is used for
-the logic, to cover the skip units.
+The grid was sized for an estimated power at TT of about 45 mW, or 64 mA on each supply. The macros draw 22.4 mW by the
+specification's estimates (4 x 1.2 + 4 x 3.2 + 4 x 1.2 mW) and the logic and clock about 22.6 mW. The current densities
+are about 1.9 uA/um2 in the lane band, 3.3 uA/um2 over a leaf macro and 6.1 uA/um2 over a touch macro. Twice the
+lane-band average is used for the logic, to cover the skip units.
 
 The M9 straps are 0.8 um wide, and each supply has one every 4.8 um. The sheet resistance of M9 is 0.4 ohm a square,
 and the M1 and M2 rails in parallel are 28 ohm/um. The estimated drop of each part is given below. These are hand
-estimates from the figures above. No drop analysis has been run yet.
+estimates from the figures above, made before any drop analysis.
 
 =============================================  ===========================================  ========
 Part                                           Model                                        Drop
@@ -460,15 +534,21 @@ worst standard cell                            rails, via stack and M9          
 worst macro supply stripe                      M5, M8 and M9 over the macro row             about 2 mV
 =============================================  ===========================================  ========
 
-The worst estimate is about a tenth of the 21 mV limit. The remainder covers uneven activity, which the sign-off
-takes from the workload run, and current crowding at the source points.
+The worst estimate was about a tenth of the 21 mV limit, with the remainder left for uneven activity, which the
+sign-off takes from the workload run, and for current crowding at the source points.
+
+Sign-off of the third full run measured a power of 112.9 mW in the base outline (72.5 mW of it in the macros) and
+112.1 mW in the strip revision at the workload at TT, about two and a half times the estimate above. Its static drop
+was 2.16% (15.1 mV) in the base outline and 2.20% (15.4 mV) in the strip revision (Run record: third full run of
+both levels, section 6). The hand estimates are therefore far below the measured drop, but the grid meets the 3%
+limit in both outlines.
 
 9. Timing budgets
 =================
 
-Timing is closed at SS, 0.63 V and 100 C with 25 ps of setup uncertainty and 5% OCV on every cell and net, and hold
-at FF with 8 ps of uncertainty. Input minimum delays are 0. A budget is the period less the outside delay and the
-uncertainty, divided by 1.05. The budgets are given below.
+Timing is closed at SS, 0.63 V and 100 C with 25 ps of setup uncertainty and 5% OCV on every cell and net (10% on the
+typical-only macros, section 3), and hold at FF with 8 ps of uncertainty. Input minimum delays are 0. A budget is the
+period less the outside delay and the uncertainty, divided by 1.05. The budgets are given below.
 
 ==================================  ==============================  ============  =============================
 Path                                Formula                         Budget        Content
@@ -484,17 +564,20 @@ macro read to the channel register  (888.8 - 25) / 1.05 - 240 - 25  558 ps      
 The internal stage allows about 100 ps for the scan flop's clock-to-output and setup at SS. The grant and the issue
 crossbar sit in separate cycles for that reason, and the arbiter is parallel, with no priority chain.
 
-Hold is closed at FF, with 55 ps of derated hold at each of the 1,420 macro data and control inputs, met mostly by the
-early macro clock of section 4. The budget was 2,000 hold cells in all. The first full run used 3,130 in the base
-outline and 2,325 in the strip revision, nearly all HB4xp67 delay cells, on short register-to-register paths between
-branches of the tree and on the scan inputs where a chain passes from one clock group to the next (Run record: first
-full run of both levels). The flow's hold margin was then raised from 6 to 12 ps, because the first run lost up to
-11 ps of hold from global route to the routed database, and the second run used 4,356 and 4,415 hold cells by global
-route (Run record: second full run of both levels). The budget is missed, and the area is within the utilization
-targets.
+Hold is closed at FF, with 55 ps of derated hold at each of the 1,420 macro data and control inputs, which the early
+macro clock of section 4.1 is meant to meet for the most part. The plan's budget was 2,000 hold cells in all. The first
+full run used 3,130 in the base outline and 2,325 in the strip revision, nearly all HB4xp67 delay cells, on short
+register-to-register paths between branches of the tree and on the scan inputs where a chain passes from one clock group
+to the next (Run record: first full run of both levels). The flow's hold margin was then raised from 6 to 12 ps, because
+the first run lost up to 11 ps of hold from global route to the routed database, and the second run used 4,356 and 4,415
+hold cells by global route (Run record: second full run of both levels). The handed-over netlists of the third full run
+contain 4,413 hold cells in the base outline and 4,650 in the strip revision (Run record: third full run of both levels,
+section 5). The budget of 2,000 is missed in both outlines, and the item is open. The utilization targets are held after
+global placement, before hold repair, and the routed outlines stand at 51.9% and 58.4%.
 
 Synthesis uses LVT and SLVT cells, LVT first, so the flops and the clock tree are LVT. SLVT is used only where timing
-repair needs it, up to the specification's 28% of the cells.
+repair needs it, up to the specification's 28% of the cells. In the third full run the project's target check found
+6.0% SLVT cells in the base outline (Run record: third full run of both levels, section 6).
 
 10. Cell budget
 ===============
@@ -506,7 +589,8 @@ trial synthesis and choice of K). K = 4 is the accepted value nearest the planne
 
 The cells of each unit at K = 4 are given below. They come from the same mapping with the unit hierarchy kept, which
 gives 60,707 cells in all, 1,708 more than the flat netlist, since no logic is merged or removed across unit
-boundaries there.
+boundaries there. The mapping is that of the RTL at the trial synthesis. The frozen RTL has 114 clock gates, because
+the four slot gates of the fill buffer were removed later, and it has the ready decode in a module of its own.
 
 =========================  ======  ========
 Module                     Copies  Cells
@@ -530,15 +614,19 @@ total, flat netlist                  58,999
 =========================  ======  ========
 
 A skip unit takes about 4,050 cells and a lane unit about 1,290. The flow's own synthesis, which maps for delay with
-plain gates for the adders and LVT and SLVT cells, gives 72,469 cells at K = 4 (Run record: first full run of both
-levels). That is the design's own size. The specification's figure of about 50,000 cells is an estimate, and its
-ceiling for the size check is 100,000 cells.
+plain gates for the adders and LVT and SLVT cells, gave 72,469 cells at K = 4 in the first full run and 73,003 cells
+from the frozen RTL in the third (Run record: third full run of both levels, section 4). That is the design's own size.
+The specification's figure of about 50,000 cells is an estimate, and its ceiling for the size check is 100,000 cells.
 
 11. Targets
 ===========
 
 The targets of the Banderole-SVW requirements and the check that covers each are listed below. Sign-off checks are
-those of the ``signoff`` command, run by ``make signoff`` on both levels.
+those of the ``signoff`` command, run by ``make signoff`` on both levels. In the release run of release 1.0, one
+``make signoff`` from a clean checkout, both levels ended ``SIGNOFF PASS`` under the release bars on their ECO
+databases, and every project check in the table passed (Run record: release 1.0). Every handed-over database of that
+run was bit for bit the third full run's, so the figures that this plan cites from the third full run are also those
+of release 1.0.
 
 ===========================================  ===========================  ==================================================
 Target                                       Value                        Checked by
@@ -551,7 +639,7 @@ port delays                                  q 400, r 355, m 480 ps       sign-o
 full scan, eight balanced chains             every flop                   scan shift simulation through every chain, CI
                                                                           floorplan check
 clock gating                                 ICG, SE = scan_en            sign-off timing (gating), scan shift simulation
-Vt mix                                       SLVT at most 28% of cells    project script on the final netlist
+Vt mix                                       SLVT at most 28% of cells    project script on the final database
 utilization                                  49% and 55%                  sign-off placement, CI floorplan check
 routing layers                               signal M1 to M7, supply M8   sign-off routing, CI floorplan check
                                              and M9
@@ -568,5 +656,6 @@ DRC and LVS                                  no error beyond a stock      sign-o
                                              block's
 ===========================================  ===========================  ==================================================
 
-The locked goal ``bench_steps_per_cycle`` still holds the 6.0 lane steps a cycle planned for K = 6, so it fails at
-K = 4 and stays open until the limits follow K.
+The locked goal ``bench_steps_per_cycle`` holds the 4.0 lane steps a cycle of K = 4. In the sign-off of the third
+full run the workload run gave 4.0 lane steps a cycle, and ``bench_latency_cycles`` gave 12 cycles against at most
+14, on both levels.

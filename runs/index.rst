@@ -32,6 +32,8 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 14     svw_strip, flow 7021b4d     global route  -7.6       -0.009     +11.3      0         n/a    n/a         third full run record
 15     svw, flow 7021b4d, ECO      sign-off      +3.9       0          +0.9       0         0      11,890      third full run record
 16     svw_strip, flow 7021b4d     sign-off      +0.4       0          +2.7       0         0      11,947      third full run record
+17     svw, release 1.0, e60a87c   sign-off      +3.9       0          +0.9       0         0      11,890      release 1.0 record
+18     svw_strip, release 1.0      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.0 record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -47,3 +49,7 @@ maximum delay alone (second full run record, section 2).
 Rows 15 and 16 are sign-off's own figures on the ECO stage's databases, the handed-over ones; in rows 13 and 14 the
 worst setup path is ``rst_n`` again. Rows 13 to 16 were built on a machine without the earlier runs' results, from
 synthesis (third full run record, section 1).
+
+Rows 17 and 18 are sign-off's own figures under the release bars (``signoff run --release``) in the release run, one
+``make signoff`` from a clean checkout of commit e60a87c. Every handed-over database of that run was bit for bit that
+of rows 15 and 16 (release 1.0 record, section 2).

@@ -88,7 +88,8 @@ def excerpt(path, largest):
         clock += ", output port"
     out.append("  %s, data arrival %.1f ps" % (clock, data[-1][1] * 1e3 if data else launch * 1e3))
     top = sorted(data, key=lambda entry: -entry[0])[:largest]
-    out.append("  largest delays: " + "; ".join("%s %.1f ps" % (text, delay * 1e3) for delay, time, text in top))
+    out.append("  largest delays:")
+    out += ["    %7.1f ps  %s" % (delay * 1e3, text) for delay, time, text in top]
     return "\n".join(out)
 
 

@@ -7,10 +7,11 @@
 LEVEL_BUILD is one level's flow folder (build/svw or build/svw_strip). For
 each stage log of the base and eco variants it prints the wall time and peak
 memory that the log's closing line gives, and the first 12 digits of the
-SHA-1 of the database that the stage wrote. A log without that line (the ECO
-stage's own scripts) gets its wall time from the log file's birth and last
-change, and no memory figure. With REFERENCE_BUILD, each hash is compared
-with the same file there. Exits with 1 when a log or database is missing.
+SHA-1 of the database that the stage wrote (of a GDS, with the dates of its
+library and cells set to zero). A log without that line (the ECO stage's own
+scripts) gets its wall time from the log file's birth and last change, and
+no memory figure. With REFERENCE_BUILD, each hash is compared with the same
+file there. Exits with 1 when a log or database is missing.
 """
 
 import hashlib
@@ -29,10 +30,25 @@ SKIP = re.compile(r"^(check_|targets|port_|feed_|ports_|layout_image|congestion|
 
 
 def digest(path):
+    """SHA-1 of a file; of a GDS, with the dates of its library and cells set to zero."""
     hasher = hashlib.sha1()
     with open(path, "rb") as handle:
-        for chunk in iter(lambda: handle.read(1 << 22), b""):
-            hasher.update(chunk)
+        data = handle.read()
+    if not path.endswith(".gds"):
+        hasher.update(data)
+        return hasher.hexdigest()[:12]
+    view = memoryview(data)
+    start = index = 0
+    while index + 4 <= len(data):
+        length = int.from_bytes(data[index:index + 2], "big")
+        if length < 4:
+            raise SystemExit("stage_table: %s has a record of length %d at byte %d" % (path, length, index))
+        if data[index + 2] in (0x01, 0x05):
+            hasher.update(view[start:index + 4])
+            hasher.update(bytes(length - 4))
+            start = index + length
+        index += length
+    hasher.update(view[start:])
     return hasher.hexdigest()[:12]
 
 
@@ -41,8 +57,9 @@ def stages(build):
     for variant in ("base", "eco"):
         folder = os.path.join(build, LOGS, variant)
         if not os.path.isdir(folder):
-            raise SystemExit("stage_table: no log folder %s" % folder)
-        logs = sorted(name for name in os.listdir(folder) if name.endswith(".log") and not SKIP.match(name))
+            rows.append((variant, "(no logs)", 0, "n/a", None))
+            continue
+        logs = sorted(name for name in os.listdir(folder) if name.endswith(".log") and not name.endswith(".tmp.log") and not SKIP.match(name))
         for name in sorted(logs, key=lambda name: os.stat(os.path.join(folder, name)).st_mtime):
             stem = name[:-4]
             path = os.path.join(folder, name)
@@ -73,6 +90,10 @@ def main():
     missing = False
     print("%-5s %-24s %9s %8s  %-12s %s" % ("var", "stage", "wall", "peak GB", "sha1", "against reference" if reference else ""))
     for variant, stem, wall, memory, database in stages(build):
+        if database is None:
+            print("%-5s %-24s not reached" % (variant, stem))
+            missing = True
+            continue
         path = os.path.join(build, database)
         if not os.path.isfile(path):
             sha, verdict = "none", ""

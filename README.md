@@ -11,18 +11,20 @@ the north edge.
 
 ![Routed base outline](runs/svw_third_run.png)
 
-The picture is the handed-over base outline of the third full run (runs/third_full_run.rst): the macro row along the
-north edge (level-1 group, two leaf pairs, touch group) under the M9 straps, the lane datapath below it, query pins on
-the west edge and result pins on the east edge. The strip revision is in runs/svw_strip_third_run.png.
+The picture is the handed-over base outline of release 1.0: the macro row along the north edge (level-1 group, two
+leaf pairs, touch group) under the M9 straps, the lane datapath below it, query pins on the west edge and result pins
+on the east edge. It was drawn from the ECO database of the third full run, which the release run rebuilt bit for bit
+(SHA-1 54b538e89252). The strip revision is in runs/svw_strip_third_run.png.
 
 ## Targets and results
 
-The RTL is frozen at commit 574d60f. Both columns come from the third full run (runs/third_full_run.rst, runs 15 and
-16 of runs/index.rst): the flow of commit 7021b4d, each level taken by `make` through its ECO stage, then `signoff run
---record` of each level's configuration on its ECO database. **Both levels end SIGNOFF PASS** (svw: 28 checks passed;
-svw_strip: 29 passed; the rest not applicable), with signoff/pending empty; their figures are in runs/signoff.csv.
-That run was made stage by stage, not by one `make signoff` from a clean checkout, which is still to be run (see
-what is open).
+**Release 1.0 is signed off.** It is commit e60a87c (tag v1.0 carries its record), with the RTL frozen at commit
+574d60f. Both columns come from its release run (Run record: release 1.0, and runs 17 and 18 of the runs table): one `make
+signoff` from a fresh clone with an empty build folder, which built both levels through their ECO stage, ran `signoff
+run --release` on each and then the project's own scripts. **Both levels end SIGNOFF PASS under the release bars**
+(svw: 29 checks passed; svw_strip: 30 passed; the rest not applicable), with signoff/pending empty and the record check
+finding every figure equal to runs/signoff.csv. Every stage database but the global route's was bit for bit that of the
+third full run (Run record: third full run of both levels), so the released layouts are the ones signed off there.
 
 | Target | Specification | svw | svw_strip |
 |---|---|---|---|
@@ -50,19 +52,19 @@ what is open).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 
-The project's own checks, run on the same databases after sign-off (one `make` each): the four-state reset
-simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels, the
-target checks of both levels (Vt mix 6.0% SLVT in svw), the pin comparison of the two routed revisions, the hand-off
-views of both levels (`make handoff-all`, 712 s) and the pin comparison of their LEFs all passed, and each broken
-twin (`-bad`) failed as it must.
+The project's own checks ran in the same `make signoff` on the release databases (one `make` each): the four-state
+reset simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels,
+the target checks of both levels (Vt mix 6.0% SLVT in both), the pin comparison of the two routed revisions, the
+hand-off views of both levels (`make handoff-all`) and the pin comparison of their LEFs all passed, and each broken
+twin (`-bad`) failed as it must. The Banderole-SVW integration notes give the hand-off figures of this run.
 
 ## What is closed and what is open
 
 Closed: the interface specification, implementation plan and review table (doc/); the Murphi models of the fill
 protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench
 of eleven runs, with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
-cell ceiling; both levels built by `make` from synthesis to the ECO stage's database, and every check of the sign-off
-command passing on both (third full run).
+cell ceiling; both levels built by one `make signoff` from a clean checkout to the ECO stage's database, every check
+of the sign-off command passing on both under the release bars, and the hand-off views (release 1.0).
 
 Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
 nets; a level now routes in 22 minutes and 20 GB instead of 3 h 54 min and 35 GB, so the two levels route side by
@@ -70,12 +72,18 @@ side), port-register skew (82.2 ps in the second run, now 42.5 and 40.6 ps, by f
 ECO stage's route (8 minutes to 0 violations), pin slew and the `scan_out` port buffers (ECO stage), and for the strip
 revision DRC, register correspondence, clock-pin slew and hold, which had stood at the first run.
 
-Open:
+Open, each with its figure from the release run. None is changed in release 1.0, since each would move the released
+databases. A change that does lands only with its own run record and a new release number, and this README then names
+the release whose figures it shows.
 
-- The release run: a `make signoff` from a clean checkout (build/ emptied) has not been run; the third full run
-  was made stage by stage, as described in its record, with earlier attempts stopped on the way. A clean run at
-  commit c3634e4 reproduced every stage database bit for bit up to the base outline's clock tree before it was
-  stopped (third full run record, section 8). Release 1.0 and its hand-off views wait for that run.
+- The global route stage's database is not rebuilt bit for bit: in the release run it differed from the third full
+  run's in one stored list (45 entries against 46), while its DEF, its route guides and every later stage's database
+  were identical. The cause was not found (release record, section 2).
+- Clock skew at SS is 124.3 ps (svw) and 166.8 ps (svw_strip). No limit binds it, but it drives the hold repair.
+- The input of a macro clock buffer (`macro_clock_buffer_10/A` in svw, `macro_clock_buffer_8/A` in svw_strip) is at
+  199.9 and 198.6 ps of slew at SS, a clock net at the 200 ps data-slew limit.
+- constraints/shift.sdc loads the `m_*` outputs with 4 fF, where constraints/func.sdc gives them 10 fF, as the
+  interface specification's port timing section sets the shift mode.
 - Thin margins: port-register skew passes by 1.9 ps (svw) and 3.8 ps (strip), and the flow's estimate reads 7 to 9 ps
   below sign-off's; pin slew by 0.1 ps at `macro_clock_buffer_10/A`; fanout sits at the limit of 32; hold by 0.9 ps
   (svw) and setup by 0.4 ps (strip). Any later change of placement or tree can tip them.
@@ -87,7 +95,8 @@ Open:
   configuration file as their prerequisite; after such a change the stage that reads the variable is made again by hand.
 - Hold cells: 4,413 and 4,650 in the handed-over netlists, against the plan's 2,000.
 - The macros are clocked 2 to 83 ps (base) and 22 to 55 ps (strip) ahead of the flops' mean in the flow's estimate,
-  against the plan's 40.
+  against the plan's 40. On the routed layout at SS they lie from 12.5 ps behind to 118.2 ps ahead (base) and 24.8 to
+  55.6 ps ahead (strip), as the integration notes give them.
 - `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted (found by
   reading the RTL against the interface specification). The specification makes such a transfer void, but a strict
   reading of the requirements wants no transfer accepted while the logic behind the port is in reset. The RTL is frozen,
@@ -100,7 +109,6 @@ Open:
   passes of the gate and leaf feeds in flow/lib/clock_ports.tcl, and that file's branch walk against the ungated tree's
   walk in cts_post.tcl. Merging them changes a tree-step script, which restarts both levels from the tree, so it waits
   for the next full run.
-- doc/integration.rst still gives the first full run's figures.
 
 ## Building and checking
 
@@ -133,5 +141,5 @@ CI calls `.ci/run`, which runs `make ci`. Sign-off of one check group while work
 - doc/design_review.rst: review findings and the tests that cover them.
 - doc/models.rst: the protocol models.
 - doc/integration.rst: integration notes for the chip team (outline, pins, port timing, clock, scan, reset, power,
-  hand-off files), with figures of the first full run.
+  hand-off files, open items), with figures of the release run.
 - runs/: the table of runs and a record of each run that decided something.
