@@ -18,9 +18,10 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
-**Release 1.0 is signed off.** It is commit e60a87c (tag v1.0 carries its record), with the RTL frozen at commit
-574d60f. Both columns come from its release run (Run record: release 1.0, and runs 17 and 18 of the runs table): one `make
-signoff` from a fresh clone with an empty build folder, which built both levels through their ECO stage, ran `signoff
+**Release 1.0 is signed off.** It was built from commit e60a87c, with the RTL frozen at commit 574d60f. Tag v1.0
+marks the commit that adds its record, which differs from e60a87c only in README.md, doc/ and runs/. Both columns come
+from the release run (Run record: release 1.0, and runs 17 and 18 of the runs table): one `make signoff` from a fresh
+clone with an empty build folder, which built both levels through their ECO stage, ran `signoff
 run --release` on each and then the project's own scripts. **Both levels end SIGNOFF PASS under the release bars**
 (svw: 29 checks passed; svw_strip: 30 passed; the rest not applicable), with signoff/pending empty and the record check
 finding every figure equal to runs/signoff.csv. Every stage database but the global route's was bit for bit that of the
