@@ -35,7 +35,11 @@ THREADS := 8
 RESULTS  = $(WORK)/results/asap7/svw/base
 REPORTS  = $(WORK)/reports/asap7/svw/base
 ECO      = $(WORK)/results/asap7/svw/eco
-FINAL    = $(ECO)
+
+# The variant handed over: eco in release 1.0, ready for the checks of the
+# release 1.1 ECO
+FINAL_VARIANT ?= eco
+FINAL          = $(WORK)/results/asap7/svw/$(FINAL_VARIANT)
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it must
 # come from the command line. The platform's weak xp cells stay out, except
@@ -50,7 +54,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(ROOT)/flow/
 # Own scripts run in the flow's environment
 RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(or $(2),$(basename $(notdir $(1)))) RUN_SCRIPT=$(1)
 
-.PHONY: synth synth-hier floorplan global-place cts global-route route final eco svw svw_strip \
+.PHONY: synth synth-hier floorplan global-place cts global-route route final eco eco-ready svw svw_strip \
         place-report layout-image ci-place check-place check-floorplan \
         check-floorplan-bad clean-flow compare-pins compare-pins-bad \
         handoff handoff-all
@@ -116,6 +120,33 @@ $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 eco: $(ECO)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Release 1.1: reset term of q_ready, as a functional ECO
+# ----------------------------------------------------------------------------
+# The handed-over 1.0 database of the level gets the gate of the RTL change
+# in eco/rtl.patch, into the ready variant, which is routed and filled the
+# same way as the timing ECO, round for round.
+READY       = $(WORK)/results/asap7/svw/ready
+READY_ROUTE = $(call RUN,$(ROOT)/flow/lib/eco_route.tcl,eco_route_$$round) FLOW_VARIANT=ready
+
+$(READY)/6_1_fill.odb: $(ECO)/6_final.odb $(ROOT)/flow/lib/eco_ready.tcl $(ROOT)/flow/lib/eco_route.tcl
+	mkdir -p $(READY)
+	rm -f $(READY)/eco_route_nets.txt $(READY)/eco_route.retry $@
+	SVW_ECO_SOURCE=$(ECO) $(call RUN,$(ROOT)/flow/lib/eco_ready.tcl) FLOW_VARIANT=ready \
+	    || test -f $(READY)/eco_route.retry
+	@for round in 2 3 4; do \
+	    test -f $(READY)/eco_route.retry || break; \
+	    if [ $$round = 4 ]; then all=1; else all=0; fi; \
+	    echo "eco-ready: route round $$round"; \
+	    SVW_ECO_ROUTE_ALL=$$all $(READY_ROUTE) || test -f $(READY)/eco_route.retry || exit 1; \
+	done
+	test -f $@
+
+$(READY)/6_final.gds: $(READY)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=ready do-6_final.sdc do-6_report do-gds
+
+eco-ready: $(READY)/6_final.gds
 
 # Cell counts by unit, from a synthesis that keeps the hierarchy
 synth-hier:
@@ -184,6 +215,7 @@ compare-pins-bad:
 	else echo "compare-pins-bad: the moved pins failed the comparison, as they must"; fi
 
 include scripts/handoff.mk
+include eco/eco.mk
 
 # ============================================================================
 # Sign-off
@@ -195,12 +227,14 @@ include tests/formal/formal.mk
 
 SIGNOFF_CORES := 4
 
-# Checks of every landing: bench and mutants, placement of svw, early sign-off
-# of both levels, and the floorplan check against a broken database
-ci: ci-signoff four-state four-state-bad ci-place ci-early check-floorplan-bad
+# Checks of every landing: bench and mutants of the release 1.1 design (the
+# patched copy), the four-state run on it, placement of svw, early sign-off
+# of both levels, and the floorplan check against a broken database. The
+# frozen release 1.0 sources pass the lock check.
+ci: ci-signoff four-state-ready four-state-ready-bad ci-place ci-early check-floorplan-bad
 
-ci-signoff:
-	signoff run signoff/svw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+ci-signoff: $(PATCHED)/design.json
+	signoff run signoff/svw_ready.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: global-place
 	signoff run signoff/svw.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early_svw
@@ -218,44 +252,70 @@ power-sources:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS, the sign-off command on each, then the project's own
-# scripts. The base outline is placed first, since the strip revision reads
-# its scan-inserted netlist; the two levels then run side by side (a detailed
-# route takes about 20 GB), each writing its log beside the summary, and so do
-# their sign-off runs. Every step runs even when an earlier one fails, and the
-# summary lists each verdict. The run takes about two and a half hours on 15
-# cores and stays out of CI.
+# Both release 1.0 levels to GDS, their stage databases against the release
+# 1.0 hash record, the q_ready reset ECO of release 1.1 on both, the sign-off
+# command on each ECO level, then the project's own scripts on the ECO
+# databases and the patched copy. The base outline is placed first, since the
+# strip revision reads its scan-inserted netlist. A step written A|B runs its
+# two halves side by side (a detailed route takes about 20 GB), each writing
+# its log beside the summary. Every step runs even when an earlier one fails,
+# and the summary lists each verdict. The run takes three to five and a half
+# hours on 15 cores and stays out of CI.
 SIGNOFF_SUMMARY = $(ROOT)/build/signoff/summary.txt
 SIGNOFF_THREADS := 8
-SIGNOFF_PAIRS   = "svw|svw_strip" "signoff-level LEVEL=svw|signoff-level LEVEL=svw_strip"
 
-signoff:
+SIGNOFF_STEPS = "global-place LEVEL=svw" "svw|svw_strip" "release-hashes" "release-hashes-bad" \
+                "synth-ready" "eco-ready LEVEL=svw|eco-ready LEVEL=svw_strip" \
+                "signoff-level LEVEL=svw_ready|signoff-level LEVEL=svw_strip_ready" \
+                "bench-ready-v10" "four-state-ready" "four-state-ready-bad" "formal-mutant" "formal-mutant-bad" \
+                "scan-shift-ready LEVEL=svw" "scan-shift-ready LEVEL=svw_strip" "scan-shift-ready-bad" \
+                "check-targets-ready LEVEL=svw" "check-targets-ready LEVEL=svw_strip" "check-targets-bad" \
+                "compare-pins-ready" "compare-pins-bad" \
+                "handoff-ready" "compare-pins-lef-ready" "compare-pins-lef-bad"
+
+# Release 1.0 alone: its levels, their sign-off and the own scripts on them.
+# The [frozen] check of each ECO level starts from these databases.
+SIGNOFF_STEPS_1_0 = "global-place LEVEL=svw" "svw|svw_strip" \
+                    "signoff-level LEVEL=svw|signoff-level LEVEL=svw_strip" \
+                    "four-state" "four-state-bad" "formal-mutant" "formal-mutant-bad" \
+                    "scan-shift LEVEL=svw" "scan-shift LEVEL=svw_strip" "scan-shift-bad" \
+                    "check-targets LEVEL=svw" "check-targets LEVEL=svw_strip" "check-targets-bad" \
+                    "compare-pins" "compare-pins-bad" \
+                    "handoff-all" "compare-pins-lef" "compare-pins-lef-bad"
+
+# $(1) the steps. $$step is left unquoted, so that a step splits into its
+# target and variables.
+define signoff_steps
 	mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	: > $(SIGNOFF_SUMMARY)
-	@if $(MAKE) --no-print-directory global-place LEVEL=svw; then verdict=PASS; else verdict=FAIL; fi; \
-	    printf '%-36s %s\n' "global-place LEVEL=svw" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
-	@for pair in $(SIGNOFF_PAIRS); do \
-	    pids=""; \
-	    for step in "$${pair%|*}" "$${pair#*|}"; do \
-	        log=$(dir $(SIGNOFF_SUMMARY))$$(echo "$$step" | tr ' =' '__').log; \
-	        $(MAKE) --no-print-directory $$step > $$log 2>&1 & pids="$$pids $$!"; \
-	    done; \
-	    for step in "$${pair%|*}" "$${pair#*|}"; do \
-	        set -- $$pids; pid=$$1; shift; pids="$$*"; \
-	        if wait $$pid; then verdict=PASS; else verdict=FAIL; fi; \
-	        printf '%-36s %s\n' "$$step" "$$verdict" | tee -a $(SIGNOFF_SUMMARY); \
-	    done; \
-	done
-	@for step in "four-state" "four-state-bad" "formal-mutant" "formal-mutant-bad" \
-	             "scan-shift LEVEL=svw" "scan-shift LEVEL=svw_strip" "scan-shift-bad" \
-	             "check-targets LEVEL=svw" "check-targets LEVEL=svw_strip" "check-targets-bad" \
-	             "compare-pins" "compare-pins-bad" \
-	             "handoff-all" "compare-pins-lef" "compare-pins-lef-bad"; do \
-	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
-	    printf '%-36s %s\n' "$$step" "$$verdict" | tee -a $(SIGNOFF_SUMMARY); \
+	@for item in $(1); do \
+	    case "$$item" in \
+	    *"|"*) \
+	        pids=""; \
+	        for step in "$${item%|*}" "$${item#*|}"; do \
+	            log=$(dir $(SIGNOFF_SUMMARY))$$(echo "$$step" | tr ' =' '__').log; \
+	            $(MAKE) --no-print-directory $$step > $$log 2>&1 & pids="$$pids $$!"; \
+	        done; \
+	        for step in "$${item%|*}" "$${item#*|}"; do \
+	            set -- $$pids; pid=$$1; shift; pids="$$*"; \
+	            if wait $$pid; then verdict=PASS; else verdict=FAIL; fi; \
+	            printf '%-40s %s\n' "$$step" "$$verdict" | tee -a $(SIGNOFF_SUMMARY); \
+	        done ;; \
+	    *) \
+	        if $(MAKE) --no-print-directory $$item; then verdict=PASS; else verdict=FAIL; fi; \
+	        printf '%-40s %s\n' "$$item" "$$verdict" | tee -a $(SIGNOFF_SUMMARY) ;; \
+	    esac; \
 	done
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+endef
+
+signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.0: SIGNOFF_SUMMARY = $(ROOT)/build/signoff/summary_1_0.txt
+signoff-1.0:
+	$(call signoff_steps,$(SIGNOFF_STEPS_1_0))
 
 # The command's verdict is its last line; OPEN leaves only pending misses.
 # The level step of make signoff runs the release bars (nothing may be open)
@@ -272,4 +332,4 @@ signoff-record:
 	    | tee build/signoff/$(LEVEL)_record.log
 	tail -n 1 build/signoff/$(LEVEL)_record.log | grep -q "SIGNOFF PASS"
 
-.PHONY: all ci ci-signoff ci-early signoff signoff-level signoff-record power-sources
+.PHONY: all ci ci-signoff ci-early signoff signoff-1.0 signoff-level signoff-record power-sources

@@ -45,7 +45,8 @@ Parameter          Value      Meaning
 
 Lane fields are flat packed vectors, with lane n in bits ``[n*w +: w]`` of a field of w bits a lane. Inputs are
 sampled and outputs are driven on the rising edge of ``clk``. Every functional output except ``q_ready`` is driven
-from a register through its port buffer alone, and ``q_ready`` is decoded from registered state only. ``scan_out[i]``
+from a register through its port buffer alone, and ``q_ready`` is decoded from registered state and, in test mode,
+``rst_n`` (section 10). ``scan_out[i]``
 is driven by the last flop of chain i, which also feeds its functional loads.
 
 =====================  ====  =====  ====  =====================================================================
@@ -118,7 +119,7 @@ In the shift mode every input and output has an outside delay of 4.0 ns, and eve
 ``test_mode`` and ``scan_en`` are constant within a mode. ``rst_n`` is asynchronous in both modes, so its paths from
 the pin are bounded by one period of the mode's clock and have no hold check. In the functional mode the only such
 path ends at the first synchroniser stage. In the shift mode ``test_mode`` bypasses the synchroniser, so the bound
-covers every path from ``rst_n`` into the control state. The budgets
+covers every path from ``rst_n`` into the control state and to ``q_ready``. The budgets
 that these delays leave inside the block are derived in the Banderole-SVW implementation plan, section 9.
 
 4. Query and result beats
@@ -128,15 +129,16 @@ that these delays leave inside the block are derived in the Banderole-SVW implem
 --------------
 
 A beat is accepted at a rising edge of ``clk`` at which ``q_valid`` and ``q_ready`` are both high. That edge is edge 0
-of the beat. ``q_ready`` is driven from registered state only and never depends on any input in the same cycle. It is
-high when all of the following hold:
+of the beat. In the functional mode ``q_ready`` is driven from registered state only and never depends on any input in
+the same cycle. In test mode it also follows ``rst_n`` in the same cycle, because the synchroniser is then bypassed
+(section 10). It is high when all of the following hold:
 
 * the pending lane count P is at most (W + 1) x K - 8 = 4, where P counts the active lanes of accepted beats that
   are neither granted nor expired in the state left by the previous edge (its grants done, a beat accepted at that
   edge included),
 * no touch drain is in progress (section 8.2),
 * no fill has been able to write for four cycles without being given a leaf bank (section 7.5),
-* the touch sweep that a reset starts has ended (section 10).
+* the internal reset is not asserted, and the touch sweep that a reset starts has ended (section 10).
 
 With conflict-free query beats of eight active lanes this accepts one beat in every two cycles, which is exactly
 K lane steps a cycle.
@@ -382,14 +384,38 @@ cycle of uncertain sampling and the output registers, so every output is quiet f
 void. While ``rst_n`` is low the fabric clears its credit count, drops its outstanding fills and any partial drain, and
 keeps ``m_fill_valid`` low until the first ``m_fill_credit`` pulse after reset.
 
-``q_ready`` is low at the fifth and every later edge after ``rst_n`` falls (the second in test mode), and stays low
-through the sweep. After the synchroniser releases, the touch banks are cleared in ``SWEEP_CYCLES`` = 128 cycles,
-``q_ready`` rises when the sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count
-``m_fill_credit`` pulses from the 128th cycle after ``rst_n`` rises at the latest. No beat accepted before a reset
-returns a result after it. After reset, ``r_active``, ``r_resident`` and ``r_retry`` are 0 until the first result
-beat, and ``m_req_kind`` and ``m_req_last`` are 0 until the first request.
+``q_ready`` is low at every edge at which the internal reset is asserted, so no beat is accepted by logic that is
+in reset. The edges are counted from the first rising edge of ``clk`` after ``rst_n`` falls (edge 1), taken as the
+edge at which the first synchroniser stage samples the low level. The internal reset is asserted from edge 2 and
+acts at edges 3 and later. The table below gives ``q_ready`` in each phase for the functional mode. If the first
+stage misses the fall at edge 1, every phase starts one edge later.
 
-In test mode (``test_mode`` high) the synchroniser is bypassed.
+=====================================  ================================  ==========================================
+Edge                                   Internal reset                    ``q_ready``
+=====================================  ================================  ==========================================
+1 and 2                                not asserted                      the decode of section 4.1, and a beat
+                                                                         accepted here is void
+3 to R + 1, with R the edge at        asserted                          low
+which the first stage first samples
+``rst_n`` high
+R + 2 to R + 129                       released, sweep running           low
+R + 130 and later                      released, sweep ended             the decode of section 4.1
+=====================================  ================================  ==========================================
+
+The sweep clears one touch row in every cycle from R + 2, so the 128 rows take ``SWEEP_CYCLES`` = 128 cycles.
+``q_ready`` can first be high at edge R + 130, and a beat presented with ``q_valid`` high then is accepted there.
+Four ``m_fill_credit`` pulses follow the sweep. The fabric must count ``m_fill_credit`` pulses from the 128th cycle
+after ``rst_n`` rises at the latest. No beat accepted before a reset returns a result after it. After reset,
+``r_active``, ``r_resident`` and ``r_retry`` are 0 until the first result beat, and ``m_req_kind`` and ``m_req_last``
+are 0 until the first request.
+
+In test mode (``test_mode`` high, ``scan_en`` low) the synchroniser is bypassed, so the internal reset equals
+``rst_n`` low in the same cycle. ``q_ready`` is low at every edge at which ``rst_n`` is low, and at the 128 edges after
+the last such edge while the sweep runs. With T the last edge at which ``rst_n`` is low, ``q_ready`` can first be high
+at edge T + 129. Here ``rst_n`` is taken as a synchronous input that meets the outside delay of section 3.2 at those
+edges, because ``q_ready`` then has a combinational path from ``rst_n``, which the shift mode bounds with the other
+paths from ``rst_n``. While ``scan_en`` is high the flops shift and the sweep does not run, so ``q_ready`` follows the
+shifted state.
 
 11. Where requests meet
 =======================

@@ -34,7 +34,7 @@ Module               Copies  Contents
 ``svw_pkg``          1       package with the parameters and the address field functions
 ``svw_query``        1       issue window of three beats, pair terms, parallel arbiter, priority pointer,
                              expiry, issue crossbar onto K slots, bank rows and enables
-``svw_ready``        1       decode of ``q_ready`` from registered state
+``svw_ready``        1       decode of ``q_ready`` from registered state and the internal reset
 ``svw_config``       1       execute register and opcode decode of configuration packets, level-1 write
                              merged onto the bank port
 ``svw_root``         1       root masks of eight volumes (512 flops) and the root bit of each slot
@@ -74,11 +74,12 @@ control flops are on the ungated clock.
 
 A beat is captured into the issue window at its accepting edge. The window holds up to two beats besides the one being
 captured, and each beat's lanes can be granted in the W = 2 cycles that follow. ``q_ready`` is formed by a few gates
-from registered state in ``svw_ready``, and never from the grant vector, the reset or an input. It is high in a cycle
+from registered state and the internal reset in ``svw_ready``, and never from the grant vector or a functional input.
+It is high in a cycle
 when the pending lane count P, taken after the grants of the edge that began the cycle and including a beat accepted at
 that edge, satisfies P <= (W + 1) x K - 8 = 4. Full conflict-free beats of eight lanes are then accepted one in every
-two cycles, which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low from the first edge of
-a reset until the touch sweep ends, during a drain, and while a fill that may write has waited four cycles for a leaf
+two cycles, which is exactly K lane steps a cycle with no lane expiring. ``q_ready`` is also low at every edge at which
+the internal reset is asserted and until the touch sweep ends, during a drain, and while a fill that may write has waited four cycles for a leaf
 bank (Banderole-SVW interface specification, section 4.1).
 
 At K = 4 the limit is below the eight lanes of one beat, so a single beat can pass it alone. Two registered terms
@@ -314,12 +315,14 @@ sweep ends, and four ``m_fill_credit`` pulses follow. The fabric must count cred
 ``rst_n`` rises at the latest, or the first pulses are lost (Banderole-SVW interface specification, section 10).
 
 In test mode (``test_mode`` high) the synchroniser is bypassed so that ``rst_n`` resets the control state directly.
-``q_ready`` therefore has no reset term. Reset sets the sweep flag at the next edge and the flag holds ``q_ready``
-low, so ``rst_n`` never reaches ``q_ready`` between clock edges.
 
-Note that ``q_ready`` can still be high in the first cycle of the internal reset, because the sweep flag is set only at
-the end of that cycle. A beat accepted at that edge is dropped with the rest of the window. ``rst_n`` is low in that
-cycle, so the interface specification makes the transfer void. The RTL is frozen, so this stays as built.
+The acceptance decode has a reset term, so that no beat is accepted at an edge at which the internal reset is
+asserted. The sweep flag alone left ``q_ready`` high at the first reset edge, because reset sets the flag only at that
+edge. Release 1.0 was built without the term, and release 1.1 adds it as a functional ECO on both routed databases
+(Run record: q_ready reset ECO). The term is taken from the active-low output of the synchroniser's bypass gate,
+so in test mode ``q_ready`` follows ``rst_n`` in the same cycle, and the shift mode bounds that path with the other
+paths from ``rst_n``. In the functional mode the term comes from the second synchroniser stage, a register, and the
+``q_ready`` budget of section 9 covers it.
 
 5.2 Minimum length
 ------------------

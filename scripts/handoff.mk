@@ -9,8 +9,9 @@
 # platform's extraction rules hold one corner, so one SPEF serves every
 # timing corner.
 HANDOFF       = $(WORK)/handoff
-HANDOFF_BASE  = $(ROOT)/build/svw/handoff
-HANDOFF_STRIP = $(ROOT)/build/svw_strip/handoff
+HANDOFF_NAME ?= handoff
+HANDOFF_BASE  = $(ROOT)/build/svw/$(HANDOFF_NAME)
+HANDOFF_STRIP = $(ROOT)/build/svw_strip/$(HANDOFF_NAME)
 HANDOFF_LOGS  = $(HANDOFF)/logs
 HANDOFF_VIEWS = svw.gds svw.v svw.spef svw.lef svw_slow.lib svw_fast.lib svw_func.sdc svw_shift.sdc
 
