@@ -96,6 +96,17 @@ svw_strip:
 	$(MAKE) --no-print-directory final LEVEL=svw_strip
 	$(MAKE) --no-print-directory eco LEVEL=svw_strip
 
+# Route rounds after the first: $(1) variant folder, $(2) name, $(3) the
+# variable that holds the round's command
+define route_rounds
+	@for round in 2 3 4; do \
+	    test -f $(1)/eco_route.retry || break; \
+	    if [ $$round = 4 ]; then all=1; else all=0; fi; \
+	    echo "$(2): route round $$round"; \
+	    SVW_ECO_ROUTE_ALL=$$all $($(3)) || test -f $(1)/eco_route.retry || exit 1; \
+	done
+endef
+
 # Slew, setup and hold repair on the routed database, into the eco variant,
 # whose database is the one handed over and signed off. A route round that
 # stops at a pin without access point (DRT-1231) lists that pin's net, and
@@ -108,12 +119,7 @@ $(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ROOT)/flow/lib/eco.tcl $(ROOT)/flo
 	rm -f $(ECO)/eco_route_nets.txt $(ECO)/eco_route.retry $@
 	SVW_ECO_SOURCE=$(RESULTS) $(call RUN,$(ROOT)/flow/lib/eco.tcl) FLOW_VARIANT=eco \
 	    || test -f $(ECO)/eco_route.retry
-	@for round in 2 3 4; do \
-	    test -f $(ECO)/eco_route.retry || break; \
-	    if [ $$round = 4 ]; then all=1; else all=0; fi; \
-	    echo "eco: route round $$round"; \
-	    SVW_ECO_ROUTE_ALL=$$all $(ECO_ROUTE) || test -f $(ECO)/eco_route.retry || exit 1; \
-	done
+	$(call route_rounds,$(ECO),eco,ECO_ROUTE)
 	test -f $@
 
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
@@ -135,12 +141,7 @@ $(READY)/6_1_fill.odb: $(ECO)/6_final.odb $(ROOT)/flow/lib/eco_ready.tcl $(ROOT)
 	rm -f $(READY)/eco_route_nets.txt $(READY)/eco_route.retry $@
 	SVW_ECO_SOURCE=$(ECO) $(call RUN,$(ROOT)/flow/lib/eco_ready.tcl) FLOW_VARIANT=ready \
 	    || test -f $(READY)/eco_route.retry
-	@for round in 2 3 4; do \
-	    test -f $(READY)/eco_route.retry || break; \
-	    if [ $$round = 4 ]; then all=1; else all=0; fi; \
-	    echo "eco-ready: route round $$round"; \
-	    SVW_ECO_ROUTE_ALL=$$all $(READY_ROUTE) || test -f $(READY)/eco_route.retry || exit 1; \
-	done
+	$(call route_rounds,$(READY),eco-ready,READY_ROUTE)
 	test -f $@
 
 $(READY)/6_final.gds: $(READY)/6_1_fill.odb

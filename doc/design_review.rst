@@ -21,7 +21,9 @@ by the first runs at K = 4 are listed separately in section 3.
 
 Sign-off's mutant check on the testbench of commit ce098a9 kills 29 of 30 mutants, and 20 of 20 in control logic,
 with 100% line and branch coverage, in the release run of release 1.0 as in earlier runs. The one survivor is
-equivalent, as row DR-21 explains.
+equivalent, as row DR-21 explains. On the patched copy of release 1.1 (twelve bench runs) the check kills 29 of 30
+and 20 of 20 in control logic, with the same coverage, in the trial of its ECO. Section 4 gives the review of the
+release 1.1 change.
 
 2. Findings
 ===========
@@ -295,11 +297,12 @@ columns.
      - In test mode the reset synchroniser is bypassed, and ``q_ready`` carried a term of the internal reset. It
        therefore followed ``rst_n`` within a cycle instead of changing at a clock edge.
      - medium
-     - ``q_ready`` is decoded from registers only. Reset sets the sweep flag at the next edge, and the flag holds
-       ``q_ready`` low.
-     - bench run reset_random (its last reset in test mode), the check in every bench run that outputs change only
-       at clock edges (``CHECK outputs``)
-     - closed
+     - Release 1.0: ``q_ready`` is decoded from registers only, and reset sets the sweep flag at the next edge.
+       That left ``q_ready`` high at the first reset edge, so release 1.1 restores the reset term (RV-01), and the
+       interface specification now gives ``q_ready`` a combinational path from ``rst_n`` in test mode.
+     - release 1.1: the check in every bench run that outputs change only at clock edges, which leaves out
+       ``q_ready`` in test mode in a cycle in which ``rst_n`` changes, and bench run reset_ready
+     - superseded by RV-01
    * - RF-04
      - Synthesis merged nodes of the ready decode with nodes of the arbiter, so the ``q_ready`` output path began at
        the priority pointer and passed 14 gates. After global placement it was 77.3 ps over its 400 ps output budget.
@@ -333,4 +336,97 @@ columns.
        run record (worst setup slack at sign-off -0.9 ps in the base outline, on a query input path, and +6.7 ps
        in the strip revision, against -50.1 ps at ``m_fill_valid`` after global routing before the fix), release
        1.0 record (``m_*`` inputs +20.4 and +16.2 ps at SS, and setup met at every endpoint of both levels)
+     - closed
+
+4. Review of the release 1.1 change
+===================================
+
+Release 1.1 adds a reset term to the acceptance decode, as a functional ECO on the routed databases of both levels.
+The change was reviewed under the rules of section 1 by a reader who had only the requirements, the Banderole-SVW
+interface specification, the implementation plan and the RTL patch. Its findings are listed below with the same
+columns. Figures come from the sign-off runs of the trial ECO (Run record: q_ready reset ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - RV-01
+     - Release 1.0 left ``q_ready`` high at the first edge at which the internal reset acts (edge 3 after the fall,
+       edge 1 in test mode), because the sweep flag that holds it low is set only at that edge. A beat accepted
+       there went into logic in reset. The bench found it at 3 of 4 resets in each mode.
+     - high
+     - The decode is ANDed with the active-low internal reset, and the acceptance term inside the block reads the
+       same gate, so no beat is accepted at an edge at which the internal reset is asserted.
+     - bench run reset_ready, which fails on the release 1.0 RTL (``make bench-ready-v10``) and passes on the
+       patched copy, in RTL and in sign-off's gate-level runs of both ECO netlists
+     - closed
+   * - RV-02
+     - The second synchroniser stage now starts a path to ``q_ready``, so it joins the port registers, whose clock
+       arrivals the tree was not built to hold. With port skew at 42.5 and 40.6 ps against 44.4 ps, an arrival
+       10 ps past the latest port register would fail the clock check.
+     - high
+     - None needed. The stage shares a clock leaf with the first stage, which is already a port register on
+       ``rst_n``. Port skew stays at 42.4 and 40.6 ps. The mean arrival of the port registers moved 0.5 ps
+       earlier in the base outline, which took the hold slack of its worst input path from +0.9 to +0.2 ps.
+     - sign-off check ``clocks`` and ``slack`` on both ECO levels
+     - closed, with the thinner hold margin listed in the README
+   * - RV-03
+     - A branch taken straight from the bypass gate's output to the decode runs up to 200 um from the synchroniser
+       by the south pins to the ``q_ready`` cone, misses the ``q_ready`` budget by 8 ps at that length, and adds
+       up to 190 ps to every reset path of the block.
+     - medium
+     - The ECO script taps the net of the reset buffer tree with a pin nearest the decode gate and at most 24
+       loads (9.3 um away with 3 loads in the base outline, 3.0 um with 8 loads in the strip revision), so the
+       bypass gate's output keeps its loads.
+     - sign-off check ``slack`` on both ECO levels, and the path through the reset term in the ECO record
+     - closed
+   * - RV-04
+     - Equivalence holds ``test_mode`` at 0. A gate fed from the second stage's own output instead of the bypass
+       gate would pass it, and in test mode would again accept a beat at the edge at which ``rst_n`` resets the
+       block. The strip revision's ECO netlist was also no longer compared with the base outline's.
+     - medium
+     - The script finds the tap by query from the bypass gate's output through the buffer tree, and each level's
+       ECO netlist is proved equal to the one resynthesised netlist of the patched RTL, which makes the two ECO
+       netlists equivalent in the functional mode. Test mode is covered by simulation.
+     - sign-off check ``equiv`` on both ECO levels, and the test-mode half of bench run reset_ready in sign-off's
+       gate-level runs of both ECO netlists
+     - closed
+   * - RV-05
+     - The plan still said that ``q_ready`` has no reset term and that the first-edge case stays as built, and the
+       interface specification, section 3.1, still said that ``q_ready`` comes from registered state only.
+     - medium
+     - Plan sections 1, 2.1 and 5.1 and interface specification section 3.1 describe the reset term and the
+       test-mode path.
+     - bench run reset_ready, written from the interface specification, section 10
+     - closed
+   * - RV-06
+     - The interface specification asks the fabric to keep ``m_fill_valid`` low while ``rst_n`` is low. A fabric
+       that synchronises its own reset can still send a fill at the edges after the fall. The block resets its
+       fill buffer and credit count, so nothing is kept, but the case is not simulated.
+     - low
+     - None in this release, which changes only ``q_ready``.
+     - none
+     - open
+   * - RV-07
+     - In section 10 the letter L named the last low edge in test mode, and L is also the latency. The row of the
+       reset phase read "the second edge after ``rst_n`` rises", which is not R + 1 when the first stage misses
+       the rise.
+     - low
+     - The last low edge is T, and the reset phase is given as edges 3 to R + 1, with R the edge at which the first
+       stage first samples ``rst_n`` high.
+     - bench run reset_ready, whose edges are counted from R
+     - closed
+   * - RV-08
+     - The test-mode paragraph held only with ``scan_en`` low, and ``q_ready`` can't be low at an edge that
+       ``rst_n`` falls just before, inside its path delay.
+     - low
+     - The paragraph is stated for ``test_mode`` high and ``scan_en`` low, with ``rst_n`` meeting the outside
+       delay of section 3.2 at the edges it names.
+     - test-mode half of bench run reset_ready (``scan_en`` low, ``rst_n`` changing mid-cycle)
      - closed

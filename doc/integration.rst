@@ -26,6 +26,11 @@ read from the sign-off command's report are its own. The port slacks and clock a
 measured by runs/tools/integration_figures.tcl on the layout and parasitics that sign-off extracted, with
 ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what is open.
 
+Release 1.1 changes the acceptance decode of ``q_ready`` by a functional ECO on both released databases, so that no
+beat is accepted while the internal reset is asserted. Section 6 gives the new reset behaviour, and section 11 the
+figures that the ECO moves, from its trial on databases equal to release 1.0's (Run record: q_ready reset ECO).
+Release 1.1 has not yet been built by its own release run, so every other figure here is release 1.0's.
+
 2. Outline and pins
 ===================
 
@@ -260,6 +265,15 @@ touch sweep, ``q_ready`` low             128 after the release
 ``m_fill_credit``                        4 one-cycle pulses in consecutive cycles after the sweep
 =======================================  =======================================================
 
+In release 1.1 ``q_ready`` is low at every edge at which the internal reset is asserted, from the third edge after
+``rst_n`` falls (the fourth if the first synchroniser stage misses the fall) through the sweep. A beat presented at
+the first or second edge can still be taken, and is void. A beat held with ``q_valid`` high through the reset is
+accepted at the first edge at which ``q_ready`` rises, 130 edges after the first stage samples ``rst_n`` high. In
+test mode with ``scan_en`` low, ``q_ready`` follows ``rst_n`` in the same cycle through the synchroniser bypass, so
+the top must time ``rst_n`` to ``q_ready`` in that mode. The functional timing model has no such arc, because
+``test_mode`` is 0 there. Release 1.0 could leave ``q_ready`` high at the first edge at which the internal reset
+acts (section 10).
+
 The fabric must count ``m_fill_credit`` pulses from the 128th cycle after ``rst_n`` rises at the latest, or the
 first pulses are lost. It holds ``m_fill_valid`` low until the first pulse. Datapath registers are not reset, and the
 four-state simulation (``make four-state``) shows no control output unknown after a reset of 8 cycles.
@@ -390,12 +404,15 @@ both           fanout                                                       32 a
 both           ``constraints/shift.sdc`` loads the ``m_*`` outputs with     4 fF against 10 fF, as the interface
                less than ``constraints/func.sdc``                           specification's section 3.2 gives the
                                                                             shift mode
-both           ``q_ready`` during reset entry                               high for about one cycle
+``svw``        hold at FF after the release 1.1 ECO                         +0.2 ps (section 11)
+both           ``q_ready`` during reset entry, release 1.0 only             high for about one cycle, closed by
+                                                                            the release 1.1 ECO
 both           one surviving mutant (reset value of ``recent_valid``)       29 of 30 caught
 =============  ===========================================================  =====================================
 
-``q_ready`` can be high for about one cycle after ``rst_n`` falls, while the internal reset is already asserted. The
-interface specification makes a transfer in that cycle void, and the integrator must not rely on it. The surviving
+In release 1.0 ``q_ready`` can be high for about one cycle after ``rst_n`` falls, while the internal reset is
+already asserted. The interface specification makes a transfer in that cycle void, and the integrator must not rely
+on it. Release 1.1 removes the case. The surviving
 mutant is proved equivalent at the leaf outputs by ``make formal-mutant``, with the SRAM read data treated as free
 and equal in both copies, and sign-off still counts it as a survivor. The README lists the flow's own open items.
 
@@ -421,3 +438,63 @@ and no hold check, in both modes            is bounded to a known cycle and has 
 SRAM timing derated by 10%                  the platform's SRAM views are typical only, so every path through a
                                             macro is an estimate
 ==========================================  ======================================================================
+
+11. Release 1.1 ECO
+===================
+
+The ECO adds one ``AND2x4_ASAP7_75t_SL`` (``eco_ready_reset_gate``) beside the ready decode in each level, in the
+site of one decap fill cell, and taps the active-low internal reset from the nearest net of its buffer tree. No other
+cell is added, moved, resized or removed, the clock tree's cells are unchanged, and five nets are rerouted in each
+level, one of them a gated clock net of a slot stage in the base outline. Ports, pins and outline are those of release
+1.0, so the LEF views are unchanged in pins and size.
+
+The port and path figures that the ECO moves are given below, in ps, from sign-off's runs on the trial ECO databases,
+read by runs/tools/integration_figures.tcl. The other port groups of section 3.1 are unchanged.
+
+.. run: q_ready reset ECO, trial
+
+=========================================  ==========  ==========  ============  ============
+Path                                       ``svw``     ``svw``     ``svw_strip``  ``svw_strip``
+                                           1.0         1.1 trial   1.0           1.1 trial
+=========================================  ==========  ==========  ============  ============
+``q_ready`` setup at SS                    +45.6       +48.5       +48.7         +34.6
+``q_ready`` hold at FF                     +73.0       +76.6       +85.0         +93.8
+reset term to ``q_ready``, setup at SS     none        +92.1       none          +188.5
+reset term to ``q_ready``, hold at FF      none        +168.0      none          +123.6
+=========================================  ==========  ==========  ============  ============
+
+The second synchroniser stage now starts a path to ``q_ready``, so it counts among the port registers, from whose
+clock arrivals the outside delays are counted. In the base outline that reference moved earlier, by about 2 ps at SS
+and 0.5 ps at FF, and every other port group moved with it, as the table below gives. The strip revision's other port
+groups are unchanged.
+
+.. run: q_ready reset ECO, trial
+
+==================  =============  =============  =============  =============
+Ports               Setup, SS      Setup, SS      Hold, FF       Hold, FF
+``svw``             1.0            1.1 trial      1.0            1.1 trial
+==================  =============  =============  =============  =============
+``q_*`` inputs      +26.3          +28.4          +0.9           +0.2
+``r_*``             +281.9         +280.1         +55.2          +55.7
+``m_*`` inputs      +20.4          +22.3          +8.8           +8.3
+``m_*`` outputs     +108.0         +106.2         +39.8          +40.4
+``scan_in``         +211.1         +212.9         +5.3           +4.1
+``scan_out``        +292.8         +290.9         +42.5          +43.0
+``rst_n``           +36.3          +38.2          n/a            n/a
+==================  =============  =============  =============  =============
+
+The timing-model arcs that changed are given below, in ps, as runs/tools/model_arcs.py read them from the hand-off
+views of the trial ECO databases (``make handoff-ready``). Every other arc of section 3.2 is unchanged in the strip
+revision. In the base outline the ``q_*`` input setup at fast moved from 1.5 to 1.1 ps and the ``scan_in`` setup and
+hold at slow from -151.1 and 287.5 to -151.4 and 288.7 ps, after the reroute of the slot stage's clock net.
+
+.. run: q_ready reset ECO, trial
+
+=============================  ===============  ===============  ===============  ===============
+Arc                            ``svw`` slow     ``svw`` fast     ``svw_strip``    ``svw_strip``
+                                                                 slow             fast
+=============================  ===============  ===============  ===============  ===============
+``clk`` to ``q_ready``, 1.0    711.8 to 738.9   422.2 to 441.8   737.4 to 749.6   423.7 to 440.6
+``clk`` to ``q_ready``, 1.1    715.8 to 734.4   426.0 to 442.9   754.6 to 762.9   433.6 to 449.3
+=============================  ===============  ===============  ===============  ===============
+

@@ -62,6 +62,7 @@ $(PATCHED_V10)/design.json: $(PATCHED_SOURCES)
 
 # Each run must end in BENCH FAIL on the q_ready check, not on a crash
 bench-ready-v10: $(PATCHED_V10)/design.json
+	rm -f build/tb_v10/run.*.log
 	@if $(MAKE) --no-print-directory bench DESIGN_JSON=$(PATCHED_V10)/design.json BENCH_DIR=build/tb_v10; \
 	then echo "bench-ready-v10: the reset runs passed on the release 1.0 RTL"; exit 1; fi
 	@status=0; \

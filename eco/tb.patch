@@ -63,7 +63,7 @@
  
      // ------------------------------------------------------------------
      // Reset low
-@@ -1645,6 +1668,123 @@
+@@ -1645,6 +1668,124 @@
    endtask
  
    // ==========================================================================
@@ -86,6 +86,7 @@
 +    beat_t beat;
 +
 +    edge_limit = edge_count + 6000;
++    ready_low_checked = 0;
 +    test_mode       = with_test_mode;
 +    test_mode_reset = with_test_mode;
 +    nodes[0] = node_id(2, 4'b1010, 4'b0110, 4'b1001);
@@ -187,7 +188,7 @@
    // Test: cell faces and skip distances
    // ==========================================================================
    int    case_count;
-@@ -2400,6 +2540,10 @@
+@@ -2400,6 +2541,10 @@
      end
      watch_node      = -1;
      watch_fill_edge = -1;
@@ -198,14 +199,14 @@
      for (int node = 0; node < NODES; node++) begin
        arrival_edge[node]  = -1;
        arrival_first[node] = -1;
-@@ -2432,6 +2576,10 @@
+@@ -2432,6 +2577,10 @@
        test_reset_mid();
      else if (test_name == "reset_random")
        test_reset_random();
-+    else if (test_name == "reset_ready")
++    else if (test_name == "reset_ready") begin
 +      test_reset_ready(1'b0);
-+    else if (test_name == "reset_ready_test")
 +      test_reset_ready(1'b1);
++    end
      else if (test_name == "faces")
        test_faces();
      else if (test_name == "thrash")

@@ -34,6 +34,8 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 16     svw_strip, flow 7021b4d     sign-off      +0.4       0          +2.7       0         0      11,947      third full run record
 17     svw, release 1.0, e60a87c   sign-off      +3.9       0          +0.9       0         0      11,890      release 1.0 record
 18     svw_strip, release 1.0      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.0 record
+19     svw, q_ready ECO trial      sign-off      +3.9       0          +0.2       0         0      11,891      q_ready reset ECO record
+20     svw_strip, q_ready ECO      sign-off      +0.4       0          +2.7       0         0      11,947      q_ready reset ECO record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -53,3 +55,8 @@ synthesis (third full run record, section 1).
 Rows 17 and 18 are sign-off's own figures under the release bars (``signoff run --release``) in the release run, one
 ``make signoff`` from a clean checkout of commit e60a87c. Every handed-over database of that run was bit for bit that
 of rows 15 and 16 (release 1.0 record, section 2).
+
+Rows 19 and 20 are sign-off's own figures on the trial of the release 1.1 ECO (``signoff/svw_ready.toml`` and
+``signoff/svw_strip_ready.toml``), built from databases whose hashes equal the release 1.0 record's. The runs with
+``--record`` wrote their rows of runs/signoff.csv. They are not a release run.
+

@@ -14,6 +14,21 @@ svw,setup_slack_ns,0.003935
 svw,synth_cells,73003
 svw,timed_endpoints,53609
 svw,wire_length_um,591017
+svw_ready,bench_latency_cycles,12
+svw_ready,bench_steps_per_cycle,4
+svw_ready,cell_area_um2,11890.6
+svw_ready,core_area_um2,39032.4
+svw_ready,die_area_um2,39890.9
+svw_ready,excepted_endpoints,5728
+svw_ready,exceptions,8
+svw_ready,hold_slack_ns,0.000209
+svw_ready,max_delays_ns,10.8888
+svw_ready,period_ns,0.8888
+svw_ready,power_mw,112.885
+svw_ready,setup_slack_ns,0.003939
+svw_ready,synth_cells,73303
+svw_ready,timed_endpoints,53609
+svw_ready,wire_length_um,591025
 svw_strip,bench_latency_cycles,12
 svw_strip,bench_steps_per_cycle,4
 svw_strip,cell_area_um2,11946.7
@@ -29,3 +44,18 @@ svw_strip,setup_slack_ns,0.000385
 svw_strip,synth_cells,73003
 svw_strip,timed_endpoints,53609
 svw_strip,wire_length_um,593253
+svw_strip_ready,bench_latency_cycles,12
+svw_strip_ready,bench_steps_per_cycle,4
+svw_strip_ready,cell_area_um2,11946.8
+svw_strip_ready,core_area_um2,34756.4
+svw_strip_ready,die_area_um2,35569.4
+svw_strip_ready,excepted_endpoints,5728
+svw_strip_ready,exceptions,8
+svw_strip_ready,hold_slack_ns,0.002695
+svw_strip_ready,max_delays_ns,10.8888
+svw_strip_ready,period_ns,0.8888
+svw_strip_ready,power_mw,112.129
+svw_strip_ready,setup_slack_ns,0.000385
+svw_strip_ready,synth_cells,73303
+svw_strip_ready,timed_endpoints,53609
+svw_strip_ready,wire_length_um,593255

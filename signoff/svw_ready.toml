@@ -89,15 +89,16 @@ reason = "test_mode bypasses the reset synchroniser in scan shift"
 [frozen]
 start  = "build/svw/results/asap7/svw/eco/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_129_1052"]
-reason = "functional ECO of release 1.1: one AND2 joins the ready decode's output and the active-low internal reset, in the site of the decap fill cell FILLER_129_1052, which is the only start cell removed; the logic and netlist change by that gate, so they are not kept"
+reason = "functional ECO of release 1.1: one AND2 joins the ready decode's output and the active-low internal reset, so the logic and the netlist change by that gate and are not kept"
 
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
-# One gate added in the place of one fill cell, nothing else moved or
-# resized. The rerouted nets are the decode's two, the reset tap and the
-# wires that crossed the new cell's site on M1 and M2.
+# Set from the change: the ECO script adds one AND2 in the site of one
+# decap fill cell, which [frozen] does not count as a start cell, moves and
+# resizes nothing, and reroutes the decode's output net, the reset tap and
+# the wires that crossed the new site on M1 and M2 (five nets in each level
+# in the trial ECO of the q_ready reset ECO record, besides the new net).
 
 [[goal]]
 figure = "cells_added"
@@ -105,7 +106,7 @@ max    = 1
 
 [[goal]]
 figure = "cells_removed"
-max    = 1
+max    = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -6,7 +6,9 @@
 # exported, the SPEF it extracted at one corner, and the Liberty list of its
 # functional timing run at that corner), applies constraints/func.sdc with
 # that one corner loaded, as sign-off times it, and writes:
-#   port GROUP max|min SLACK_PS START END   worst path of each port group
+#   port GROUP max|min SLACK_PS START END   worst path of each port group,
+#                                           and of the q_ready reset term
+#                                           (q_ready_reset) where it exists
 #   clock registers early|mid|late MIN MAX MEAN   flop clock arrivals (ps)
 #   clock macro NAME MID OFFSET                   an SRAM's clock pin, mid
 #                                                 arrival and its offset
@@ -78,6 +80,17 @@ foreach {group pattern direction side} $groups {
             error "integration_figures: no $delay path for group $group"
         }
         puts $out [format "port %s %s %.1f %s %s" $group $delay [get_property $worst slack] \
+            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+}
+
+# The reset term of release 1.1, where the layout holds its gate
+set reset_term [get_pins -quiet eco_ready_reset_gate/B]
+if {[llength $reset_term]} {
+    foreach delay {max min} {
+        set worst [sta::find_timing_paths -through $reset_term -to [get_ports q_ready] -path_delay $delay -group_path_count 1]
+        if {$worst eq ""} { error "integration_figures: no $delay path through the reset term to q_ready" }
+        puts $out [format "port q_ready_reset %s %.1f %s %s" $delay [get_property $worst slack] \
             [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
     }
 }

@@ -14,11 +14,13 @@ no memory figure. With REFERENCE_BUILD, each hash is compared with the same
 file there. Exits with 1 when a log or database is missing.
 """
 
-import hashlib
 import os
 import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import release_hashes  # noqa: E402
 
 RESULTS = "results/asap7/svw"
 LOGS = "logs/asap7/svw"
@@ -30,26 +32,8 @@ SKIP = re.compile(r"^(check_|targets|port_|feed_|ports_|layout_image|congestion|
 
 
 def digest(path):
-    """SHA-1 of a file; of a GDS, with the dates of its library and cells set to zero."""
-    hasher = hashlib.sha1()
-    with open(path, "rb") as handle:
-        data = handle.read()
-    if not path.endswith(".gds"):
-        hasher.update(data)
-        return hasher.hexdigest()[:12]
-    view = memoryview(data)
-    start = index = 0
-    while index + 4 <= len(data):
-        length = int.from_bytes(data[index:index + 2], "big")
-        if length < 4:
-            raise SystemExit("stage_table: %s has a record of length %d at byte %d" % (path, length, index))
-        if data[index + 2] in (0x01, 0x05):
-            hasher.update(view[start:index + 4])
-            hasher.update(bytes(length - 4))
-            start = index + length
-        index += length
-    hasher.update(view[start:])
-    return hasher.hexdigest()[:12]
+    """First 12 digits of the file's SHA-1, as release_hashes.py takes it."""
+    return release_hashes.digest(path)[:12]
 
 
 def stages(build):

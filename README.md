@@ -18,6 +18,17 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
+**Release 1.1 is in progress.** It changes the acceptance decode so that `q_ready` is low at every edge at which the
+internal reset is asserted, as a functional ECO on both release 1.0 databases: RTL and test patches in eco/, which make
+applies to a copy under build/patched, and flow/lib/eco_ready.tcl on each level's handed-over database (one AND2 in
+a fill site, five nets rerouted). Its trial ran on databases equal to release 1.0's (Run record: q_ready reset ECO,
+and runs 19 and 20 of the runs table): the new bench run reset_ready fails on the 1.0 RTL and every bench run passes on
+the copy, and both ECO levels (signoff/svw_ready.toml, signoff/svw_strip_ready.toml) end SIGNOFF PASS under the release
+bars, with their figures recorded in runs/signoff.csv. The release run of 1.1, one clean `make signoff`, has not been
+run, so the table below is still release 1.0's. In the trial the ECO moved only these figures: `q_ready` setup at SS
++48.5 ps (svw) and +34.6 ps (svw_strip), hold at FF +0.2 ps in svw (the port registers' reference arrival moved 0.5 ps
+earlier), and one cell more in each level.
+
 **Release 1.0 is signed off.** It was built from commit e60a87c, with the RTL frozen at commit 574d60f. Tag v1.0
 marks the commit that adds its record, which differs from e60a87c only in README.md, doc/ and runs/. Both columns come
 from the release run (Run record: release 1.0, and runs 17 and 18 of the runs table): one `make signoff` from a fresh
@@ -63,7 +74,7 @@ twin (`-bad`) failed as it must. The Banderole-SVW integration notes give the ha
 
 Closed: the interface specification, implementation plan and review table (doc/); the Murphi models of the fill
 protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench
-of eleven runs, with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
+of eleven runs (twelve on the patched copy of release 1.1), with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
 cell ceiling; both levels built by one `make signoff` from a clean checkout to the ECO stage's database, every check
 of the sign-off command passing on both under the release bars, and the hand-off views (release 1.0).
 
@@ -98,10 +109,20 @@ the release whose figures it shows.
 - The macros are clocked 2 to 83 ps (base) and 22 to 55 ps (strip) ahead of the flops' mean in the flow's estimate,
   against the plan's 40. On the routed layout at SS they lie from 12.5 ps behind to 118.2 ps ahead (base) and 24.8 to
   55.6 ps ahead (strip), as the integration notes give them.
-- `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted (found by
-  reading the RTL against the interface specification). The specification makes such a transfer void, but a strict
-  reading of the requirements wants no transfer accepted while the logic behind the port is in reset. The RTL is frozen,
-  so this stays listed.
+- `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted, in
+  release 1.0. The release 1.1 ECO closes it in its trial; it stays listed until the release run of 1.1 has built and
+  signed it off.
+- After the release 1.1 ECO, hold at FF in svw passes by 0.2 ps (trial), and `q_ready` setup in svw_strip falls from
+  +48.7 to +34.6 ps, since the new gate is a stage more there.
+- The interface specification asks the fill fabric to keep `m_fill_valid` low while `rst_n` is low; a fabric that
+  synchronises its reset can still send a fill in the first cycles. The block drops it, but no test sends one (review
+  row RV-06).
+- The testbench of the patched copy leaves `q_ready` out of its check that outputs change only at clock edges, in a
+  test-mode cycle in which `rst_n` changes, because the specification gives `q_ready` a path from `rst_n` there.
+- Equivalence is proved with `test_mode` at 0. The test-mode behaviour of the ECO's reset term rests on the bench run
+  reset_ready in sign-off's gate-level runs of both ECO netlists.
+- The ECO script repeats ten lines of the timing ECO's script (the search for wires that cross a changed cell), because
+  that script is frozen with release 1.0.
 - One mutant survives sign-off's mutant check (the reset value of `recent_valid` in the leaf unit). `make formal-mutant`
   proves by k-induction that the block with that change gives the same leaf outputs from any state, with reset free;
   `make formal-mutant-bad` fails on a change that is seen. The proof treats the SRAM read data as free and equal in both
@@ -122,10 +143,15 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 | `make` | synthesis, floorplan, scan, and global placement of svw in build/svw |
 | `make svw`, `make svw_strip` | one level to GDS, then the ECO stage (handed-over results in build/LEVEL/results/asap7/svw/eco) |
 | `make eco` | the ECO stage of one level on its routed database |
-| `make signoff` | both levels from a clean checkout to GDS side by side, `signoff run --release` on each (which compares its figures with runs/signoff.csv), then the own scripts, with a summary in build/signoff/summary.txt (about 2.5 h on 15 cores, 40 GB) |
+| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (2 h 37 min to 4 h 50 min for 1.0 alone on 15 cores, 40 GB), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
+| `make signoff-1.0` | release 1.0 alone: both levels, `signoff run --release` on them and the own scripts, summary in build/signoff/summary_1_0.txt |
+| `make eco-ready LEVEL=...` | the release 1.1 ECO of one level on its handed-over 1.0 database (results in build/LEVEL/results/asap7/svw/ready) |
+| `make patched`, `make bench-ready`, `make bench-ready-v10` | the patched copy; every bench run on it; the new reset run on the 1.0 RTL, which must fail |
+| `make synth-ready`, `make four-state-ready` | resynthesis of the patched copy (the ECO levels' reference for equivalence); the four-state run on it |
+| `make release-hashes`, `make release-hashes-bad` | each rebuilt 1.0 stage database against the release 1.0 hash record, and a changed record that must fail |
 | `make signoff-record LEVEL=...` | `signoff run --record` of one level on its built databases, for a change that moves the recorded figures (with its own run record) |
 | `make handoff-all` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels; `make compare-pins-lef` compares the two LEFs and each LEF with its database |
-| `make ci` | what CI runs: sign-off of lock, design, bench, coverage and mutants, placement with its checks, early sign-off of both levels, the four-state run and the broken cases |
+| `make ci` | what CI runs: sign-off of lock, design, bench, coverage and mutants on the patched copy, placement with its checks, early sign-off of both levels, the four-state run on the copy and the broken cases |
 | `make scan-shift`, `make check-targets`, `make compare-pins` | the project's own checks of a level's routed database, each with a `-bad` twin that must fail |
 | `make bench` | the testbench in Verilator, every run |
 | `make model`, `make model-check` | the Murphi models (outside CI) and the reference model's property checks |
@@ -134,6 +160,9 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 
 CI calls `.ci/run`, which runs `make ci`. Sign-off of one check group while working:
 `signoff run signoff/svw.toml --only bench --out build/signoff/work`.
+
+rtl/, tb/ and the limits in signoff/ equal the locked copies, which freeze release 1.0's RTL and testbench; every
+change to them since is a patch in eco/. The list of open sign-off items is tb/pending, which is empty.
 
 ## Documents
 
