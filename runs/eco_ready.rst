@@ -124,16 +124,39 @@ passes, and the thinner margin is listed in the README.
 ===========
 
 Sign-off ran on both ECO levels (signoff/svw_ready.toml and signoff/svw_strip_ready.toml) with the design
-description, testbench and resynthesised netlist of the patched copy. Before the bench was merged into twelve runs,
-the first runs failed ``design`` (13 runs), ``frozen`` (the configuration listed the decap's name under
-``except``, which matched no change) and ``record`` (no row yet), and passed the 27 other checks, among them
-``equiv``, ``gatesim`` (26 runs, both netlists), ``slack``, ``clocks``, ``electrical``, ``drc`` and ``lvs``. The
-configuration then lost its ``except`` entry, the goals were set from the change, and the runs with ``--record``
-followed.
+description, testbench and resynthesised netlist of the patched copy. The first runs failed ``design`` (13 bench runs,
+at most 12 allowed), ``frozen`` (the configuration listed the decap's name under ``except``, which matched no
+change) and ``record`` (no row yet), and passed the 27 other checks. The two test-mode halves then became one run,
+the ``except`` entry went, and the goals were set from the change. Each level was then run with ``--record``, which
+wrote its rows of runs/signoff.csv, and then with ``--release`` (``make signoff-level``), which judged the record
+check against them.
+
+================================  ==============================  ==============================
+Run                               ``svw_ready``                   ``svw_strip_ready``
+================================  ==============================  ==============================
+first run                         FAIL: design, frozen, record    FAIL: design, frozen, record
+``--record``                      SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
+``--release``                     SIGNOFF PASS, 30 checks         SIGNOFF PASS, 30 checks
+================================  ==============================  ==============================
+
+The checks that were not applicable are antenna (the kit has no antenna rules), rebuilt, levels and faults. Among
+the passing ones are ``equiv`` against the resynthesised patched RTL (with ``scan_en`` and ``test_mode`` at 0),
+``gatesim`` (every bench run on the resynthesised and the final netlist), ``frozen`` (ports, clock tree, placement,
+pins, pin order and outline of the release 1.0 database), ``goals``, ``slack``, ``clocks`` (port skew 42.4 and
+40.6 ps against 44.4), ``drc`` (0 on the sampled windows) and ``lvs``. Mutants: 29 of 30 caught, 20 of 20 in control
+logic, and the survivor is the leaf unit's ``recent_valid`` reset value, as in release 1.0. Coverage: 798 of 798
+lines and 159 of 159 branches.
+
+The project's own scripts ran on the trial ECO databases and the patched copy, one ``make`` each, and passed:
+``scan-shift-ready`` for both levels and ``scan-shift-ready-bad``, ``check-targets-ready`` for both levels,
+``compare-pins-ready`` (the two ECO databases), ``handoff-ready`` and ``compare-pins-lef-ready`` (the two ECO LEFs
+and each against its database), ``four-state-ready`` and ``four-state-ready-bad``, ``bench-ready-v10``,
+``release-hashes`` and ``release-hashes-bad``. ``formal-mutant`` reads rtl/svw_leaf.sv, which the patch leaves
+unchanged, and was not run again here.
 
 6. Not run
 ==========
 
-The clean ``make signoff`` of release 1.1 from a fresh clone was not run here, and neither were the own scripts of
-that run on the ECO databases (scan shift, target checks, pin comparison of the ECO databases and their LEFs). The
-ECO stage was tried only in this checkout, on databases equal to the release's.
+The clean ``make signoff`` of release 1.1 from a fresh clone, which rebuilds release 1.0 and applies the ECO in the
+same run, was not run in this record. The ECO stage was tried only in this checkout, on databases equal to the
+release's.

@@ -24,7 +24,8 @@ applies to a copy under build/patched, and flow/lib/eco_ready.tcl on each level'
 a fill site, five nets rerouted). Its trial ran on databases equal to release 1.0's (Run record: q_ready reset ECO,
 and runs 19 and 20 of the runs table): the new bench run reset_ready fails on the 1.0 RTL and every bench run passes on
 the copy, and both ECO levels (signoff/svw_ready.toml, signoff/svw_strip_ready.toml) end SIGNOFF PASS under the release
-bars, with their figures recorded in runs/signoff.csv. The release run of 1.1, one clean `make signoff`, has not been
+bars (30 checks each, the record check judged against their rows of runs/signoff.csv), and the own scripts pass on the
+ECO databases. The release run of 1.1, one clean `make signoff`, has not been
 run, so the table below is still release 1.0's. In the trial the ECO moved only these figures: `q_ready` setup at SS
 +48.5 ps (svw) and +34.6 ps (svw_strip), hold at FF +0.2 ps in svw (the port registers' reference arrival moved 0.5 ps
 earlier), and one cell more in each level.
