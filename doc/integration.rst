@@ -453,15 +453,15 @@ read by runs/tools/integration_figures.tcl. The other port groups of section 3.1
 
 .. run: q_ready reset ECO, trial
 
-=========================================  ==========  ==========  ============  ============
+=========================================  ==========  ==========  =============  =============
 Path                                       ``svw``     ``svw``     ``svw_strip``  ``svw_strip``
-                                           1.0         1.1 trial   1.0           1.1 trial
-=========================================  ==========  ==========  ============  ============
-``q_ready`` setup at SS                    +45.6       +48.5       +48.7         +34.6
-``q_ready`` hold at FF                     +73.0       +76.6       +85.0         +93.8
-reset term to ``q_ready``, setup at SS     none        +92.1       none          +188.5
-reset term to ``q_ready``, hold at FF      none        +168.0      none          +123.6
-=========================================  ==========  ==========  ============  ============
+                                           1.0         1.1 trial   1.0            1.1 trial
+=========================================  ==========  ==========  =============  =============
+``q_ready`` setup at SS                    +45.6       +48.5       +48.7          +34.6
+``q_ready`` hold at FF                     +73.0       +76.6       +85.0          +93.8
+reset term to ``q_ready``, setup at SS     none        +92.1       none           +188.5
+reset term to ``q_ready``, hold at FF      none        +168.0      none           +123.6
+=========================================  ==========  ==========  =============  =============
 
 The second synchroniser stage now starts a path to ``q_ready``, so it counts among the port registers, from whose
 clock arrivals the outside delays are counted. In the base outline that reference moved earlier, by about 2 ps at SS

@@ -387,20 +387,18 @@ keeps ``m_fill_valid`` low until the first ``m_fill_credit`` pulse after reset.
 ``q_ready`` is low at every edge at which the internal reset is asserted, so no beat is accepted by logic that is
 in reset. The edges are counted from the first rising edge of ``clk`` after ``rst_n`` falls (edge 1), taken as the
 edge at which the first synchroniser stage samples the low level. The internal reset is asserted from edge 2 and
-acts at edges 3 and later. The table below gives ``q_ready`` in each phase for the functional mode. If the first
-stage misses the fall at edge 1, every phase starts one edge later.
+acts at edges 3 and later, through edge R + 1, where R is the edge at which the first stage first samples ``rst_n``
+high. The table below gives ``q_ready`` in each phase for the functional mode. If the first stage misses the fall at
+edge 1, every phase starts one edge later, and if it misses the rise, R is one edge later.
 
-=====================================  ================================  ==========================================
-Edge                                   Internal reset                    ``q_ready``
-=====================================  ================================  ==========================================
-1 and 2                                not asserted                      the decode of section 4.1, and a beat
-                                                                         accepted here is void
-3 to R + 1, with R the edge at        asserted                          low
-which the first stage first samples
-``rst_n`` high
-R + 2 to R + 129                       released, sweep running           low
-R + 130 and later                      released, sweep ended             the decode of section 4.1
-=====================================  ================================  ==========================================
+==================  ============================  =========================================================
+Edge                Internal reset                ``q_ready``
+==================  ============================  =========================================================
+1 and 2             not asserted                  the decode of section 4.1, and a beat accepted here is void
+3 to R + 1          asserted                      low
+R + 2 to R + 129    released, sweep running       low
+R + 130 and later   released, sweep ended         the decode of section 4.1
+==================  ============================  =========================================================
 
 The sweep clears one touch row in every cycle from R + 2, so the 128 rows take ``SWEEP_CYCLES`` = 128 cycles.
 ``q_ready`` can first be high at edge R + 130, and a beat presented with ``q_valid`` high then is accepted there.
