@@ -53,7 +53,7 @@ worst setup path is ``rst_n`` again. Rows 13 to 16 were built on a machine witho
 synthesis (third full run record, section 1).
 
 Rows 17 and 18 are sign-off's own figures under the release bars (``signoff run --release``) in the release run, one
-``make signoff`` from a clean checkout of commit e60a87c. Every handed-over database of that run was bit for bit that
+``make signoff`` from a clean checkout of commit e60a87c, whose record is commit ad7e06c. Every handed-over database of that run was bit for bit that
 of rows 15 and 16 (release 1.0 record, section 2).
 
 Rows 19 and 20 are sign-off's own figures on the trial of the release 1.1 ECO (``signoff/svw_ready.toml`` and

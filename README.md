@@ -30,8 +30,9 @@ run, so the table below is still release 1.0's. In the trial the ECO moved only 
 +48.5 ps (svw) and +34.6 ps (svw_strip), hold at FF +0.2 ps in svw (the port registers' reference arrival moved 0.5 ps
 earlier), and one cell more in each level.
 
-**Release 1.0 is signed off.** It was built from commit e60a87c, with the RTL frozen at commit 574d60f. Tag v1.0
-marks the commit that adds its record, which differs from e60a87c only in README.md, doc/ and runs/. Both columns come
+**Release 1.0 is signed off.** It was built from commit e60a87c, with the RTL frozen at commit 574d60f, and its
+record is commit ad7e06c (with the README of commit 9b2974c), which differs from e60a87c only in README.md, doc/ and
+runs/. A tag v1.0 was set on 9b2974c where the release was made; a clone of main does not carry it. Both columns come
 from the release run (Run record: release 1.0, and runs 17 and 18 of the runs table): one `make signoff` from a fresh
 clone with an empty build folder, which built both levels through their ECO stage, ran `signoff
 run --release` on each and then the project's own scripts. **Both levels end SIGNOFF PASS under the release bars**
