@@ -272,7 +272,7 @@ SIGNOFF_STEPS = "global-place LEVEL=svw" "svw|svw_strip" "release-hashes" "relea
                 "scan-shift-ready LEVEL=svw" "scan-shift-ready LEVEL=svw_strip" "scan-shift-ready-bad" \
                 "check-targets-ready LEVEL=svw" "check-targets-ready LEVEL=svw_strip" "check-targets-bad" \
                 "compare-pins-ready" "compare-pins-bad" \
-                "handoff-ready" "compare-pins-lef-ready" "compare-pins-lef-bad"
+                "handoff-ready" "compare-pins-lef-ready" "compare-pins-lef-ready-bad"
 
 # Release 1.0 alone: its levels, their sign-off and the own scripts on them.
 # The [frozen] check of each ECO level starts from these databases.

@@ -28,8 +28,9 @@ measured by runs/tools/integration_figures.tcl on the layout and parasitics that
 
 Release 1.1 changes the acceptance decode of ``q_ready`` by a functional ECO on both released databases, so that no
 beat is accepted while the internal reset is asserted. Section 6 gives the new reset behaviour, and section 11 the
-figures that the ECO moves, from its trial on databases equal to release 1.0's (Run record: q_ready reset ECO).
-Release 1.1 has not yet been built by its own release run, so every other figure here is release 1.0's.
+figures that the ECO moves, read on its trial (Run record: q_ready reset ECO). The clean run of 1.1 rebuilt the
+same ECO databases bit for bit and gave the same sign-off figures (Run record: release 1.1), so every other figure
+here, read on release 1.0, holds for them. One own step of that run failed, so 1.1 is not yet released.
 
 2. Outline and pins
 ===================
@@ -448,8 +449,8 @@ cell is added, moved, resized or removed, the clock tree's cells are unchanged, 
 level, one of them a gated clock net of a slot stage in the base outline. Ports, pins and outline are those of release
 1.0, so the LEF views are unchanged in pins and size.
 
-The port and path figures that the ECO moves are given below, in ps, from sign-off's runs on the trial ECO databases,
-read by runs/tools/integration_figures.tcl. The other port groups of section 3.1 are unchanged.
+The port and path figures that the ECO moves are given below, in ps, from sign-off's runs on the trial ECO databases
+(bit for bit those of the release 1.1 run), read by runs/tools/integration_figures.tcl. The other port groups of section 3.1 are unchanged.
 
 .. run: q_ready reset ECO, trial
 

@@ -146,3 +146,10 @@ release-hashes-bad:
 	else echo "release-hashes-bad: the changed record failed the comparison, as it must"; fi
 
 .PHONY: release-hashes release-hashes-bad
+
+# The broken twin reads the ECO's own LEF, since make signoff no longer
+# writes the release 1.0 hand-off views
+compare-pins-lef-ready-bad:
+	$(MAKE) --no-print-directory compare-pins-lef-bad HANDOFF_NAME=handoff_ready PINS_LEF=$(ROOT)/build/pins_lef_ready
+
+.PHONY: compare-pins-lef-ready-bad

@@ -36,6 +36,8 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 18     svw_strip, release 1.0      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.0 record
 19     svw, q_ready ECO trial      sign-off      +3.9       0          +0.2       0         0      11,891      q_ready reset ECO record
 20     svw_strip, q_ready ECO      sign-off      +0.4       0          +2.7       0         0      11,947      q_ready reset ECO record
+21     svw, release 1.1, d70e666   sign-off      +3.9       0          +0.2       0         0      11,891      release 1.1 record
+22     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -59,4 +61,9 @@ of rows 15 and 16 (release 1.0 record, section 2).
 Rows 19 and 20 are sign-off's own figures on the trial of the release 1.1 ECO (``signoff/svw_ready.toml`` and
 ``signoff/svw_strip_ready.toml``), built from databases whose hashes equal the release 1.0 record's. The runs with
 ``--record`` wrote their rows of runs/signoff.csv. They are not a release run.
+
+Rows 21 and 22 are sign-off's own figures under the release bars on the ECO levels in the release run of 1.1, one
+``make signoff`` from a clean checkout of commit d70e666. Its ECO databases were bit for bit those of rows 19 and 20
+(release 1.1 record, section 2). One own step of that run failed (release 1.1 record, section 1), so release 1.1 is
+not yet signed off.
 

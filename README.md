@@ -18,17 +18,19 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
-**Release 1.1 is in progress.** It changes the acceptance decode so that `q_ready` is low at every edge at which the
-internal reset is asserted, as a functional ECO on both release 1.0 databases: RTL and test patches in eco/, which make
-applies to a copy under build/patched, and flow/lib/eco_ready.tcl on each level's handed-over database (one AND2 in
-a fill site, five nets rerouted). Its trial ran on databases equal to release 1.0's (Run record: q_ready reset ECO,
-and runs 19 and 20 of the runs table): the new bench run reset_ready fails on the 1.0 RTL and every bench run passes on
-the copy, and both ECO levels (signoff/svw_ready.toml, signoff/svw_strip_ready.toml) end SIGNOFF PASS under the release
-bars (30 checks each, the record check judged against their rows of runs/signoff.csv), and the own scripts pass on the
-ECO databases. The release run of 1.1, one clean `make signoff`, has not been
-run, so the table below is still release 1.0's. In the trial the ECO moved only these figures: `q_ready` setup at SS
-+48.5 ps (svw) and +34.6 ps (svw_strip), hold at FF +0.2 ps in svw (the port registers' reference arrival moved 0.5 ps
-earlier), and one cell more in each level.
+**Release 1.1 is not yet signed off by a clean run.** One clean `make signoff` of commit d70e666 (Run record: release
+1.1, runs 21 and 22 of the runs table) took 3 h 29 min and passed 22 of its 23 steps: it rebuilt both release 1.0
+levels, whose 55 recorded databases, netlists and GDS files all equalled the release 1.0 hash record, applied the
+q_ready reset ECO to both (eco/ patches on a copy under build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill
+site, no cell moved, five nets rerouted), and **both ECO levels ended SIGNOFF PASS under the release bars**
+(signoff/svw_ready.toml and signoff/svw_strip_ready.toml, 30 checks each, the record check judged). The failed step
+was `compare-pins-lef-bad`, the broken twin of the LEF pin comparison, which read the release 1.0 hand-off LEF that the
+new `make signoff` no longer writes, so it could not run. The step now reads the ECO's LEF
+(`compare-pins-lef-ready-bad`), and run alone on that build it failed on the moved pins, as it must. A new clean run
+of the fixed commit is needed before 1.1 is signed off. The ECO moved only these figures against release 1.0:
+`q_ready` setup at SS +48.5 ps (svw, was +45.6) and +34.6 ps (svw_strip, was +48.7), hold at FF +0.2 ps in svw (was
++0.9; the port registers' reference arrival moved 0.5 ps earlier), the other port groups of svw by up to 2.1 ps, and
+one cell more in each level (Run record: q_ready reset ECO). The table below is release 1.0's.
 
 **Release 1.0 is signed off.** It was built from commit e60a87c, with the RTL frozen at commit 574d60f, and its
 record is commit ad7e06c (with the README of commit 9b2974c), which differs from e60a87c only in README.md, doc/ and
@@ -78,7 +80,10 @@ Closed: the interface specification, implementation plan and review table (doc/)
 protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench
 of eleven runs (twelve on the patched copy of release 1.1), with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
 cell ceiling; both levels built by one `make signoff` from a clean checkout to the ECO stage's database, every check
-of the sign-off command passing on both under the release bars, and the hand-off views (release 1.0).
+of the sign-off command passing on both under the release bars, and the hand-off views (release 1.0). For release 1.1: the specification of `q_ready` through reset, the review of the change (doc/design_review.rst, section 4), the
+patches in eco/ with a test that fails on the 1.0 RTL, the ECO script, the sign-off configurations of both ECO levels
+with their recorded figures, and `make signoff` extended to rebuild 1.0, compare its databases with the release 1.0
+hash record and apply the ECO.
 
 Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
 nets; a level now routes in 22 minutes and 20 GB instead of 3 h 54 min and 35 GB, so the two levels route side by
@@ -112,9 +117,9 @@ the release whose figures it shows.
   against the plan's 40. On the routed layout at SS they lie from 12.5 ps behind to 118.2 ps ahead (base) and 24.8 to
   55.6 ps ahead (strip), as the integration notes give them.
 - `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted, in
-  release 1.0. The release 1.1 ECO closes it in its trial; it stays listed until the release run of 1.1 has built and
-  signed it off.
-- After the release 1.1 ECO, hold at FF in svw passes by 0.2 ps (trial), and `q_ready` setup in svw_strip falls from
+  release 1.0. The release 1.1 ECO closes it, and its sign-off passed, but the item stays listed until a clean
+  `make signoff` of release 1.1 passes every step.
+- After the release 1.1 ECO, hold at FF in svw passes by 0.2 ps, and `q_ready` setup in svw_strip falls from
   +48.7 to +34.6 ps, since the new gate is a stage more there.
 - The interface specification asks the fill fabric to keep `m_fill_valid` low while `rst_n` is low; a fabric that
   synchronises its reset can still send a fill in the first cycles. The block drops it, but no test sends one (review
