@@ -266,7 +266,7 @@ SIGNOFF_SUMMARY = $(ROOT)/build/signoff/summary.txt
 SIGNOFF_THREADS := 8
 
 SIGNOFF_STEPS = "global-place LEVEL=svw" "svw|svw_strip" "release-hashes" "release-hashes-bad" \
-                "synth-ready" "eco-ready LEVEL=svw|eco-ready LEVEL=svw_strip" \
+                "release-hashes-grt-bad" "synth-ready" "eco-ready LEVEL=svw|eco-ready LEVEL=svw_strip" \
                 "signoff-level LEVEL=svw_ready|signoff-level LEVEL=svw_strip_ready" \
                 "bench-ready-v10" "four-state-ready" "four-state-ready-bad" "formal-mutant" "formal-mutant-bad" \
                 "scan-shift-ready LEVEL=svw" "scan-shift-ready LEVEL=svw_strip" "scan-shift-ready-bad" \

@@ -129,7 +129,9 @@ compare-pins-lef-ready:
 # The ECO starts from the databases that release 1.0 signed off, so each
 # stage database that make rebuilt must have the hash that the release run
 # recorded. The global route database is recorded in both forms that two
-# builds of the release commit wrote (release 1.0 record, section 2).
+# builds of the release commit wrote (release 1.0 record, section 2), and by
+# its content, since a third build wrote a third form whose DEF and route
+# guides were the same (release 1.1 record, section 2).
 RELEASE_RECORD := runs/release_1_0.sha1
 
 release-hashes:
@@ -145,7 +147,19 @@ release-hashes-bad:
 	then echo "release-hashes-bad: the changed record passed"; exit 1; \
 	else echo "release-hashes-bad: the changed record failed the comparison, as it must"; fi
 
-.PHONY: release-hashes release-hashes-bad
+# A global route database with one route guide moved must fail the
+# comparison: its bytes match no recorded form, and its content differs
+GRT_BAD_PATH := svw/results/asap7/svw/base/5_1_grt.odb
+
+release-hashes-grt-bad:
+	rm -rf build/release_hashes/grt_bad
+	SVW_GRT_DB=build/$(GRT_BAD_PATH) SVW_GRT_BAD=build/release_hashes/grt_bad/$(GRT_BAD_PATH) \
+	    $(OPENROAD) -threads 1 tests/cases/grt_bad.tcl
+	@if python3 scripts/release_hashes.py check-file $(RELEASE_RECORD) build/release_hashes/grt_bad $(GRT_BAD_PATH); \
+	then echo "release-hashes-grt-bad: the moved route guide passed"; exit 1; \
+	else echo "release-hashes-grt-bad: the moved route guide failed the comparison, as it must"; fi
+
+.PHONY: release-hashes release-hashes-bad release-hashes-grt-bad
 
 # The broken twin reads the ECO's own LEF, since make signoff no longer
 # writes the release 1.0 hand-off views
