@@ -27,10 +27,11 @@ measured by runs/tools/integration_figures.tcl on the layout and parasitics that
 ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what is open.
 
 Release 1.1 changes the acceptance decode of ``q_ready`` by a functional ECO on both released databases, so that no
-beat is accepted while the internal reset is asserted. Section 6 gives the new reset behaviour, and section 11 the
-figures that the ECO moves, read on its trial (Run record: q_ready reset ECO). The clean run of 1.1 rebuilt the
-same ECO databases bit for bit and gave the same sign-off figures (Run record: release 1.1), so every other figure
-here, read on release 1.0, holds for them. One own step of that run failed, so 1.1 is not yet released.
+beat is accepted while the internal reset is asserted. Both ECO levels passed sign-off under the release bars in two
+release runs (Run record: release 1.1), but neither run passed every own step, so release 1.1 is not yet released and
+release 1.0 is the current release. Section 6 gives the new reset behaviour, and section 11 the figures that the ECO
+moves, read on the second release run. The ECO changes no other cell, pin or clock tree cell, so every other figure
+here, read on release 1.0, holds for release 1.1, as section 11 sets out.
 
 2. Outline and pins
 ===================
@@ -449,14 +450,15 @@ cell is added, moved, resized or removed, the clock tree's cells are unchanged, 
 level, one of them a gated clock net of a slot stage in the base outline. Ports, pins and outline are those of release
 1.0, so the LEF views are unchanged in pins and size.
 
-The port and path figures that the ECO moves are given below, in ps, from sign-off's runs on the trial ECO databases
-(bit for bit those of the release 1.1 run), read by runs/tools/integration_figures.tcl. The other port groups of section 3.1 are unchanged.
+The port and path figures that the ECO moves are given below, in ps, from sign-off's runs on the ECO databases in the
+second release run of 1.1, read by runs/tools/integration_figures.tcl; they equal the trial's (Run record: q_ready
+reset ECO), whose databases were the same bit for bit. The other port groups of section 3.1 are unchanged.
 
-.. run: q_ready reset ECO, trial
+.. run: release 1.1, second release run
 
 =========================================  ==========  ==========  =============  =============
 Path                                       ``svw``     ``svw``     ``svw_strip``  ``svw_strip``
-                                           1.0         1.1 trial   1.0            1.1 trial
+                                           1.0         1.1         1.0            1.1
 =========================================  ==========  ==========  =============  =============
 ``q_ready`` setup at SS                    +45.6       +48.5       +48.7          +34.6
 ``q_ready`` hold at FF                     +73.0       +76.6       +85.0          +93.8
@@ -469,11 +471,11 @@ clock arrivals the outside delays are counted. In the base outline that referenc
 and 0.5 ps at FF, and every other port group moved with it, as the table below gives. The strip revision's other port
 groups are unchanged.
 
-.. run: q_ready reset ECO, trial
+.. run: release 1.1, second release run
 
 ==================  =============  =============  =============  =============
 Ports               Setup, SS      Setup, SS      Hold, FF       Hold, FF
-``svw``             1.0            1.1 trial      1.0            1.1 trial
+``svw``             1.0            1.1            1.0            1.1
 ==================  =============  =============  =============  =============
 ``q_*`` inputs      +26.3          +28.4          +0.9           +0.2
 ``r_*``             +281.9         +280.1         +55.2          +55.7
@@ -485,11 +487,12 @@ Ports               Setup, SS      Setup, SS      Hold, FF       Hold, FF
 ==================  =============  =============  =============  =============
 
 The timing-model arcs that changed are given below, in ps, as runs/tools/model_arcs.py read them from the hand-off
-views of the trial ECO databases (``make handoff-ready``). Every other arc of section 3.2 is unchanged in the strip
-revision. In the base outline the ``q_*`` input setup at fast moved from 1.5 to 1.1 ps and the ``scan_in`` setup and
-hold at slow from -151.1 and 287.5 to -151.4 and 288.7 ps, after the reroute of the slot stage's clock net.
+views that ``make handoff-ready`` wrote from the ECO databases in the second release run of 1.1 (the trial's views
+were the same). Every other arc of section 3.2 is unchanged in the strip revision. In the base outline the ``q_*``
+input setup at fast moved from 1.5 to 1.1 ps and the ``scan_in`` setup and hold at slow from -151.1 and 287.5 to
+-151.4 and 288.7 ps, after the reroute of the slot stage's clock net.
 
-.. run: q_ready reset ECO, trial
+.. run: release 1.1, second release run
 
 =============================  ===============  ===============  ===============  ===============
 Arc                            ``svw`` slow     ``svw`` fast     ``svw_strip``    ``svw_strip``

@@ -38,6 +38,8 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 20     svw_strip, q_ready ECO      sign-off      +0.4       0          +2.7       0         0      11,947      q_ready reset ECO record
 21     svw, release 1.1, d70e666   sign-off      +3.9       0          +0.2       0         0      11,891      release 1.1 record
 22     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
+23     svw, release 1.1, c19be9a   sign-off      +3.9       0          +0.2       0         0      11,891      release 1.1 record
+24     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -62,8 +64,12 @@ Rows 19 and 20 are sign-off's own figures on the trial of the release 1.1 ECO (`
 ``signoff/svw_strip_ready.toml``), built from databases whose hashes equal the release 1.0 record's. The runs with
 ``--record`` wrote their rows of runs/signoff.csv. They are not a release run.
 
-Rows 21 and 22 are sign-off's own figures under the release bars on the ECO levels in the release run of 1.1, one
-``make signoff`` from a clean checkout of commit d70e666. Its ECO databases were bit for bit those of rows 19 and 20
-(release 1.1 record, section 2). One own step of that run failed (release 1.1 record, section 1), so release 1.1 is
-not yet signed off.
+Rows 21 and 22 are sign-off's own figures under the release bars on the ECO levels in the first release run of
+1.1, one ``make signoff`` from a clean checkout of commit d70e666. Its ECO databases were bit for bit those of rows 19
+and 20 (release 1.1 record, section 3). One own step of that run failed (release 1.1 record, section 1).
+
+Rows 23 and 24 are the same figures in the second release run of 1.1, one ``make signoff`` from a clean checkout of
+commit c19be9a. Its ECO databases were again bit for bit those of rows 19 and 20 (release 1.1 record, section 3).
+Its release hash check failed on a third form of the base outline's global route database (release 1.1 record,
+section 2), so release 1.1 is not yet signed off.
 

@@ -18,61 +18,67 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
-**Release 1.1 is not yet signed off by a clean run.** One clean `make signoff` of commit d70e666 (Run record: release
-1.1, runs 21 and 22 of the runs table) took 3 h 29 min and passed 22 of its 23 steps: it rebuilt both release 1.0
-levels, whose 55 recorded databases, netlists and GDS files all equalled the release 1.0 hash record, applied the
-q_ready reset ECO to both (eco/ patches on a copy under build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill
-site, no cell moved, five nets rerouted), and **both ECO levels ended SIGNOFF PASS under the release bars**
-(signoff/svw_ready.toml and signoff/svw_strip_ready.toml, 30 checks each, the record check judged). The failed step
-was `compare-pins-lef-bad`, the broken twin of the LEF pin comparison, which read the release 1.0 hand-off LEF that the
-new `make signoff` no longer writes, so it could not run. The step now reads the ECO's LEF
-(`compare-pins-lef-ready-bad`), and run alone on that build it failed on the moved pins, as it must. A new clean run
-of the fixed commit is needed before 1.1 is signed off. The ECO moved only these figures against release 1.0:
-`q_ready` setup at SS +48.5 ps (svw, was +45.6) and +34.6 ps (svw_strip, was +48.7), hold at FF +0.2 ps in svw (was
-+0.9; the port registers' reference arrival moved 0.5 ps earlier), the other port groups of svw by up to 2.1 ps, and
-one cell more in each level (Run record: q_ready reset ECO). The table below is release 1.0's.
+**Release 1.1 is not yet signed off by a clean run.** It is release 1.0 with the q_ready reset ECO on both levels:
+`q_ready` is low at every edge at which the internal reset is asserted (Banderole-SVW interface specification, section
+10). Two clean `make signoff` runs were made, each in a fresh clone with an empty build folder (Run record: release
+1.1, and runs 21 to 24 of the runs table). Both rebuilt both release 1.0 levels and applied the ECO (eco/ patches on a
+copy under build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill site, no cell moved, removed or resized, five
+nets rerouted), and in both **both ECO levels ended SIGNOFF PASS under the release bars** (signoff/svw_ready.toml and
+signoff/svw_strip_ready.toml: 30 checks passed each; antenna, rebuilt, levels and faults not applicable; the record
+check finding every figure equal to runs/signoff.csv), with the ECO databases bit for bit the trial's. Neither run
+passed every step. The first, of commit d70e666, failed `compare-pins-lef-bad`, which read a view that the run no
+longer wrote. The second, of commit c19be9a, took 3 h 22 min and failed `release-hashes`: the base outline's global
+route database came out in a third form, whose DEF, route guides and pin access data equal those of the recorded
+forms, while every later database of both levels equalled the record. The check now compares that database by its DEF
+and route guides when its bytes match no recorded form, with a broken twin (`release-hashes-grt-bad`); run again alone
+on the second run's build, the check passed on all 55 files and both broken twins failed. Release 1.1 needs one more
+clean run of the commit that carries this change.
 
-**Release 1.0 is signed off.** It was built from commit e60a87c, with the RTL frozen at commit 574d60f, and its
-record is commit ad7e06c (with the README of commit 9b2974c), which differs from e60a87c only in README.md, doc/ and
-runs/. A tag v1.0 was set on 9b2974c where the release was made; a clone of main does not carry it. Both columns come
-from the release run (Run record: release 1.0, and runs 17 and 18 of the runs table): one `make signoff` from a fresh
-clone with an empty build folder, which built both levels through their ECO stage, ran `signoff
-run --release` on each and then the project's own scripts. **Both levels end SIGNOFF PASS under the release bars**
-(svw: 29 checks passed; svw_strip: 30 passed; the rest not applicable), with signoff/pending empty and the record check
-finding every figure equal to runs/signoff.csv. Every stage database but the global route's was bit for bit that of the
-third full run (Run record: third full run of both levels), so the released layouts are the ones signed off there.
+The table gives release 1.1's figures, from the second run (commit c19be9a) and its sign-off of the ECO levels.
+Release 1.0's are in its run record.
 
 | Target | Specification | svw | svw_strip |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | +3.9 ps | +0.4 ps |
-| Hold at FF, 8 ps uncertainty | met | +0.9 ps | +2.7 ps |
-| Scan shift clock | 10 ns | setup +4.99 ns, hold +0.9 ps | setup +5.03 ns, hold +2.7 ps |
+| Hold at FF, 8 ps uncertainty | met | +0.2 ps | +2.7 ps |
+| Scan shift clock | 10 ns | register setup +4.99 ns, `rst_n` to `q_ready` +1.29 ns, hold +0.2 ps | register setup +5.03 ns, `rst_n` to `q_ready` +1.34 ns, hold +2.7 ps |
+| `q_ready` in reset | low while the internal reset is asserted | low at every checked edge of reset_ready, both modes | same netlist change |
 | Throughput, conflict-free beats | K lane steps a cycle; locked goal 4.0 | 4.000 at K = 4 | same netlist |
 | Latency | at most 14, identical for every beat | 12 on every result beat | same netlist |
-| Cells | about 50,000 | 73,003 mapped, 81,141 placed with taps, tree and repair | 81,855 placed |
+| Cells | about 50,000 | 73,303 mapped (resynthesis of the patched copy), 81,142 placed with taps, tree, repair and the ECO gate | 81,856 placed |
 | Utilization | 49% and 55% after global placement | 49.6% after global placement, 51.9% routed | 55.8% after global placement, 58.4% routed |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | held | held |
 | Static IR drop | 3% per rail | 2.16% (15.1 mV) | 2.20% (15.4 mV) |
-| Power, workload at TT | estimate | 112.9 mW (72.5 mW macros) | 112.1 mW |
+| Power, workload at TT | estimate | 112.9 mW | 112.1 mW |
 | Clock-pin slew at TT | 60 ps | 50.1 ps | 45.3 ps |
-| Port-register skew | 44.4 ps | 42.5 ps at SS, 0 of 1,907 over | 40.6 ps at SS, 0 of 1,907 over |
+| Port-register skew | 44.4 ps | 42.4 ps at SS, 0 of 1,908 over | 40.6 ps at SS, 0 of 1,908 over |
 | Pin slew at SS | 200 ps | 199.9 ps (a macro clock buffer's input) | 198.6 ps (the same) |
 | Port buffers | every port buffered | met | met |
 | DRC | no error beyond a stock block's | 0 | 0 |
 | Routing (router's checker, opens, shorts) | no marker | pass | pass |
 | LVS | clean | pass | pass |
-| Register correspondence with the RTL | every register | 12,453 of 12,453 | 12,453 of 12,453 |
-| Equivalence, frozen netlist | strip equal to base scan netlist | | equiv and frozen pass |
+| Register correspondence with the RTL | every register | 12,453 of 12,453 (patched RTL) | 12,453 of 12,453 |
+| Equivalence | strip equal to base | each ECO netlist equal to the patched copy's resynthesis, 12,429 of 12,429 registers | the same, so equal to the base's |
+| Frozen layout | ports, tree, placement, pins, outline of 1.0 kept | pass; 1 cell added, 0 moved, 5 nets rerouted | the same |
 | Pins of the two revisions | west, east, south equal; north order and x | pass (databases and LEFs) | |
 | Scan | full scan, eight chains | 8 chains of 1,553 or 1,554 | same chains |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 
-The project's own checks ran in the same `make signoff` on the release databases (one `make` each): the four-state
-reset simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels,
-the target checks of both levels (Vt mix 6.0% SLVT in both), the pin comparison of the two routed revisions, the
-hand-off views of both levels (`make handoff-all`) and the pin comparison of their LEFs all passed, and each broken
-twin (`-bad`) failed as it must. The Banderole-SVW integration notes give the hand-off figures of this run.
+The project's own checks ran in the second release run on the ECO databases and the patched copy (one `make` each),
+and all passed but the release hash check (above): the new reset run failing on the 1.0 RTL, the four-state reset
+simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels, the
+target checks of both levels (Vt mix 6.0% SLVT in both), the pin comparison of the two ECO databases, the hand-off
+views of both levels (`make handoff-ready`) and the pin comparison of their LEFs; each broken twin (`-bad`) failed as
+it must. The Banderole-SVW integration notes give the hand-off figures.
+
+**Release 1.0 is signed off** and stays available (`make signoff-1.0`). It was built from commit e60a87c, with the RTL
+frozen at commit 574d60f, and its record is commit ad7e06c (with the README of commit 9b2974c, tagged v1.0 where the
+release was made). Both levels ended SIGNOFF PASS under the release bars in its release run (Run record: release 1.0,
+runs 17 and 18), and that record holds its targets table. Release 1.1 moved only these figures against it: `q_ready`
+setup at SS +48.5 ps (svw, was +45.6) and +34.6 ps (svw_strip, was +48.7), hold at FF +0.2 ps in svw (was +0.9; the
+port registers' reference arrival moved 0.5 ps earlier), the other port groups of svw by up to 2.1 ps, port-register
+skew in svw 42.4 ps (was 42.5), and one cell more in each level.
 
 ## What is closed and what is open
 
@@ -82,7 +88,7 @@ of eleven runs (twelve on the patched copy of release 1.1), with coverage in CI;
 cell ceiling; both levels built by one `make signoff` from a clean checkout to the ECO stage's database, every check
 of the sign-off command passing on both under the release bars, and the hand-off views (release 1.0). For release 1.1: the specification of `q_ready` through reset, the review of the change (doc/design_review.rst, section 4), the
 patches in eco/ with a test that fails on the 1.0 RTL, the ECO script, the sign-off configurations of both ECO levels
-with their recorded figures, and `make signoff` extended to rebuild 1.0, compare its databases with the release 1.0
+with their recorded figures, `make signoff` extended to rebuild 1.0, compare its databases with the release 1.0
 hash record and apply the ECO.
 
 Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
@@ -91,36 +97,43 @@ side), port-register skew (82.2 ps in the second run, now 42.5 and 40.6 ps, by f
 ECO stage's route (8 minutes to 0 violations), pin slew and the `scan_out` port buffers (ECO stage), and for the strip
 revision DRC, register correspondence, clock-pin slew and hold, which had stood at the first run.
 
-Open, each with its figure from the release run. None is changed in release 1.0, since each would move the released
-databases. A change that does lands only with its own run record and a new release number, and this README then names
-the release whose figures it shows.
+Open, each with its figure from a release run (release 1.0's where the release 1.1 ECO left it unchanged). None is
+changed in release 1.0 or 1.1, since each would move the released databases. A change that does lands only with its
+own run record and a new release number, and this README then names the release whose figures it shows.
 
-- The global route stage's database is not rebuilt bit for bit: in the release run it differed from the third full
-  run's in one stored list (45 entries against 46), while its DEF, its route guides and every later stage's database
-  were identical. The cause was not found (release record, section 2).
+- The global route stage's database is not rebuilt bit for bit. Four builds of release 1.0 gave three forms of the
+  base outline's (95,160,307, 95,160,319 and 95,160,363 bytes) and two of the strip revision's. The DEF, the route
+  guides, each instance's pin access index and each pin's preferred access points read from the base outline's three
+  forms were the same, and every later stage's database was identical in all four builds (release 1.0 record, section 2; release 1.1 record, section 2). The
+  cause was not found. The release hash check compares that database by its DEF and route guides when its bytes match
+  no recorded form; that comparison leaves the rest of the database out, while the detailed route database after it
+  is still compared by its bytes.
 - Clock skew at SS is 124.3 ps (svw) and 166.8 ps (svw_strip). No limit binds it, but it drives the hold repair.
 - The input of a macro clock buffer (`macro_clock_buffer_10/A` in svw, `macro_clock_buffer_8/A` in svw_strip) is at
   199.9 and 198.6 ps of slew at SS, a clock net at the 200 ps data-slew limit.
 - constraints/shift.sdc loads the `m_*` outputs with 4 fF, where constraints/func.sdc gives them 10 fF, as the
   interface specification's port timing section sets the shift mode.
-- Thin margins: port-register skew passes by 1.9 ps (svw) and 3.8 ps (strip), and the flow's estimate reads 7 to 9 ps
-  below sign-off's; pin slew by 0.1 ps at `macro_clock_buffer_10/A`; fanout sits at the limit of 32; hold by 0.9 ps
-  (svw) and setup by 0.4 ps (strip). Any later change of placement or tree can tip them.
+- Thin margins: port-register skew passes by 1.9 ps (svw; 2.0 ps after the release 1.1 ECO) and 3.8 ps (strip), and
+  the flow's estimate reads 7 to 9 ps below sign-off's; pin slew by 0.1 ps at `macro_clock_buffer_10/A`; fanout sits
+  at the limit of 32; hold by 0.9 ps (svw; 0.2 ps after the release 1.1 ECO) and setup by 0.4 ps (strip). Any later
+  change of placement or tree can tip them.
 - The tree step's single-register moves, when undone, were once seen to leave a state other than the one before them
   (third full run record, section 7); the cause was not found.
 - The flow counts the 400 ps input budget and the reference register's clock arrival into the one-period bound of
   `rst_n`, which leaves it 7 to 10 ps short at global route; sign-off times that bound alone and passes it.
 - A change to flow/common.mk does not by itself restart the flow, because the stages list only the level's
-  configuration file as their prerequisite; after such a change the stage that reads the variable is made again by hand.
+  configuration file as their prerequisite; after such a change the stage that reads the variable is made again by
+  hand.
 - Hold cells: 4,413 and 4,650 in the handed-over netlists, against the plan's 2,000.
 - The macros are clocked 2 to 83 ps (base) and 22 to 55 ps (strip) ahead of the flops' mean in the flow's estimate,
   against the plan's 40. On the routed layout at SS they lie from 12.5 ps behind to 118.2 ps ahead (base) and 24.8 to
   55.6 ps ahead (strip), as the integration notes give them.
 - `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted, in
-  release 1.0. The release 1.1 ECO closes it, and its sign-off passed, but the item stays listed until a clean
-  `make signoff` of release 1.1 passes every step.
-- After the release 1.1 ECO, hold at FF in svw passes by 0.2 ps, and `q_ready` setup in svw_strip falls from
-  +48.7 to +34.6 ps, since the new gate is a stage more there.
+  release 1.0. The release 1.1 ECO closes it: reset_ready fails on the 1.0 RTL and passes on the patched copy and on
+  both ECO netlists in sign-off's gate-level runs, and both ECO levels passed sign-off in two release runs. The item
+  stays listed until a clean `make signoff` of release 1.1 passes every step.
+- After the release 1.1 ECO, hold at FF in svw passes by 0.2 ps, and `q_ready` setup in svw_strip falls from +48.7 to
+  +34.6 ps, since the new gate is a stage more there.
 - The interface specification asks the fill fabric to keep `m_fill_valid` low while `rst_n` is low; a fabric that
   synchronises its reset can still send a fill in the first cycles. The block drops it, but no test sends one (review
   row RV-06).
@@ -128,16 +141,16 @@ the release whose figures it shows.
   test-mode cycle in which `rst_n` changes, because the specification gives `q_ready` a path from `rst_n` there.
 - Equivalence is proved with `test_mode` at 0. The test-mode behaviour of the ECO's reset term rests on the bench run
   reset_ready in sign-off's gate-level runs of both ECO netlists.
-- The ECO script repeats ten lines of the timing ECO's script (the search for wires that cross a changed cell), because
-  that script is frozen with release 1.0.
-- One mutant survives sign-off's mutant check (the reset value of `recent_valid` in the leaf unit). `make formal-mutant`
-  proves by k-induction that the block with that change gives the same leaf outputs from any state, with reset free;
-  `make formal-mutant-bad` fails on a change that is seen. The proof treats the SRAM read data as free and equal in both
-  copies, and sign-off still counts the mutant as a survivor.
-- The duplicate report lists three repeats in the tree step: the two leaf scans of flow/lib/cts_post.tcl, the measuring
-  passes of the gate and leaf feeds in flow/lib/clock_ports.tcl, and that file's branch walk against the ungated tree's
-  walk in cts_post.tcl. Merging them changes a tree-step script, which restarts both levels from the tree, so it waits
-  for the next full run.
+- The ECO script repeats ten lines of the timing ECO's script (the search for wires that cross a changed cell),
+  because that script is frozen with release 1.0.
+- One mutant survives sign-off's mutant check (the reset value of `recent_valid` in the leaf unit). `make
+  formal-mutant` proves by k-induction that the block with that change gives the same leaf outputs from any state,
+  with reset free; `make formal-mutant-bad` fails on a change that is seen. The proof treats the SRAM read data as
+  free and equal in both copies, and sign-off still counts the mutant as a survivor.
+- The duplicate report lists three repeats in the tree step: the two leaf scans of flow/lib/cts_post.tcl, the
+  measuring passes of the gate and leaf feeds in flow/lib/clock_ports.tcl, and that file's branch walk against the
+  ungated tree's walk in cts_post.tcl. Merging them changes a tree-step script, which restarts both levels from the
+  tree, so it waits for the next full run.
 
 ## Building and checking
 
@@ -150,12 +163,12 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 | `make` | synthesis, floorplan, scan, and global placement of svw in build/svw |
 | `make svw`, `make svw_strip` | one level to GDS, then the ECO stage (handed-over results in build/LEVEL/results/asap7/svw/eco) |
 | `make eco` | the ECO stage of one level on its routed database |
-| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (2 h 37 min to 4 h 50 min for 1.0 alone on 15 cores, 40 GB), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
+| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (3 h 29 min and 3 h 22 min in the two release runs of 1.1 on 15 cores, 39.3 GB at most; 1.0 alone took 2 h 37 min to 4 h 50 min on machines of this kind), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
 | `make signoff-1.0` | release 1.0 alone: both levels, `signoff run --release` on them and the own scripts, summary in build/signoff/summary_1_0.txt |
 | `make eco-ready LEVEL=...` | the release 1.1 ECO of one level on its handed-over 1.0 database (results in build/LEVEL/results/asap7/svw/ready) |
 | `make patched`, `make bench-ready`, `make bench-ready-v10` | the patched copy; every bench run on it; the new reset run on the 1.0 RTL, which must fail |
 | `make synth-ready`, `make four-state-ready` | resynthesis of the patched copy (the ECO levels' reference for equivalence); the four-state run on it |
-| `make release-hashes`, `make release-hashes-bad` | each rebuilt 1.0 stage database against the release 1.0 hash record, and a changed record that must fail |
+| `make release-hashes`, `make release-hashes-bad`, `make release-hashes-grt-bad` | each rebuilt 1.0 stage database against the release 1.0 hash record (a global route database by its bytes, or else by its DEF and route guides), a changed record that must fail, and a global route database with one guide moved that must fail |
 | `make signoff-record LEVEL=...` | `signoff run --record` of one level on its built databases, for a change that moves the recorded figures (with its own run record) |
 | `make handoff-all` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels; `make compare-pins-lef` compares the two LEFs and each LEF with its database |
 | `make ci` | what CI runs: sign-off of lock, design, bench, coverage and mutants on the patched copy, placement with its checks, early sign-off of both levels, the four-state run on the copy and the broken cases |
