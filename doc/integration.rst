@@ -20,18 +20,19 @@ Two revisions are placed and routed from one frozen scan-inserted netlist. The b
 the current stepping. The strip revision (level ``svw_strip``) is 21.06 um shorter, because the texture filter takes
 a full-width strip of the north edge in the next stepping. Both have the top cell ``svw`` and the same ports.
 
-Both levels are signed off in release 1.0. Every measured figure in these notes comes from its release run
-(``make signoff`` from a clean checkout, recorded in the release 1.0 run record), and each table says so. Figures
-read from the sign-off command's report are its own. The port slacks and clock arrivals of sections 3 and 4 were
-measured by runs/tools/integration_figures.tcl on the layout and parasitics that sign-off extracted, with
-``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what is open.
+Both levels are signed off in release 1.0 and, with the q_ready reset ECO, in release 1.1, the current release. Every
+measured figure in these notes comes from a release run (``make signoff`` from a clean checkout): release 1.0's (the
+release 1.0 run record) where the ECO leaves it unchanged, and release 1.1's (the release 1.1 run record) in section
+11, and each table says so. Figures read from the sign-off command's report are its own. The port slacks and clock
+arrivals of sections 3 and 4 were measured by runs/tools/integration_figures.tcl on the layout and parasitics that
+sign-off extracted, with ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10
+lists what is open.
 
 Release 1.1 changes the acceptance decode of ``q_ready`` by a functional ECO on both released databases, so that no
-beat is accepted while the internal reset is asserted. Both ECO levels passed sign-off under the release bars in two
-release runs (Run record: release 1.1), but neither run passed every own step, so release 1.1 is not yet released and
-release 1.0 is the current release. Section 6 gives the new reset behaviour, and section 11 the figures that the ECO
-moves, read on the second release run. The ECO changes no other cell, pin or clock tree cell, so every other figure
-here, read on release 1.0, holds for release 1.1, as section 11 sets out.
+beat is accepted while the internal reset is asserted. Its release run, of commit 2b18969, passed every step, with
+both ECO levels signed off under the release bars (Run record: release 1.1). Section 6 gives the new reset behaviour,
+and section 11 the figures that the ECO moves, read on that run. The ECO changes no other cell, pin or clock tree
+cell, so every other figure here, read on release 1.0, holds for release 1.1, as section 11 sets out.
 
 2. Outline and pins
 ===================
@@ -451,10 +452,10 @@ level, one of them a gated clock net of a slot stage in the base outline. Ports,
 1.0, so the LEF views are unchanged in pins and size.
 
 The port and path figures that the ECO moves are given below, in ps, from sign-off's runs on the ECO databases in the
-second release run of 1.1, read by runs/tools/integration_figures.tcl; they equal the trial's (Run record: q_ready
-reset ECO), whose databases were the same bit for bit. The other port groups of section 3.1 are unchanged.
+release run of 1.1 (commit 2b18969), read by runs/tools/integration_figures.tcl; they equal the trial's (Run record:
+q_ready reset ECO), whose databases were the same bit for bit. The other port groups of section 3.1 are unchanged.
 
-.. run: release 1.1, second release run
+.. run: release 1.1, release run of 2b18969
 
 =========================================  ==========  ==========  =============  =============
 Path                                       ``svw``     ``svw``     ``svw_strip``  ``svw_strip``
@@ -471,7 +472,7 @@ clock arrivals the outside delays are counted. In the base outline that referenc
 and 0.5 ps at FF, and every other port group moved with it, as the table below gives. The strip revision's other port
 groups are unchanged.
 
-.. run: release 1.1, second release run
+.. run: release 1.1, release run of 2b18969
 
 ==================  =============  =============  =============  =============
 Ports               Setup, SS      Setup, SS      Hold, FF       Hold, FF
@@ -487,12 +488,12 @@ Ports               Setup, SS      Setup, SS      Hold, FF       Hold, FF
 ==================  =============  =============  =============  =============
 
 The timing-model arcs that changed are given below, in ps, as runs/tools/model_arcs.py read them from the hand-off
-views that ``make handoff-ready`` wrote from the ECO databases in the second release run of 1.1 (the trial's views
+views that ``make handoff-ready`` wrote from the ECO databases in the release run of 1.1 (the trial's views
 were the same). Every other arc of section 3.2 is unchanged in the strip revision. In the base outline the ``q_*``
 input setup at fast moved from 1.5 to 1.1 ps and the ``scan_in`` setup and hold at slow from -151.1 and 287.5 to
 -151.4 and 288.7 ps, after the reroute of the slot stage's clock net.
 
-.. run: release 1.1, second release run
+.. run: release 1.1, release run of 2b18969
 
 =============================  ===============  ===============  ===============  ===============
 Arc                            ``svw`` slow     ``svw`` fast     ``svw_strip``    ``svw_strip``

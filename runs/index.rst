@@ -40,6 +40,8 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 22     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
 23     svw, release 1.1, c19be9a   sign-off      +3.9       0          +0.2       0         0      11,891      release 1.1 record
 24     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
+25     svw, release 1.1, 2b18969   sign-off      +3.9       0          +0.2       0         0      11,891      release 1.1 record
+26     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -71,5 +73,9 @@ and 20 (release 1.1 record, section 3). One own step of that run failed (release
 Rows 23 and 24 are the same figures in the second release run of 1.1, one ``make signoff`` from a clean checkout of
 commit c19be9a. Its ECO databases were again bit for bit those of rows 19 and 20 (release 1.1 record, section 3).
 Its release hash check failed on a third form of the base outline's global route database (release 1.1 record,
-section 2), so release 1.1 is not yet signed off.
+section 2).
 
+Rows 25 and 26 are the same figures in the third release run of 1.1, one ``make signoff`` from a clean checkout of
+commit 2b18969, which passed all 24 steps. Its ECO databases were again bit for bit those of rows 19 and 20, and all
+55 recorded release 1.0 files equalled the release 1.0 record by their bytes (release 1.1 record, sections 1 and 2).
+Release 1.1 is signed off with this run.

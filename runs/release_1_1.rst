@@ -16,42 +16,50 @@ off both ECO levels under the release bars and runs the project's own scripts on
 copy. The machine had 15 cores and 47 GB of memory, and the thread counts were those that the Makefile pins (8 for
 each flow stage and sign-off run, the two levels side by side). Memory was sampled every 20 s.
 
-Two release runs were made. Neither passed every step, so release 1.1 is not yet signed off. Both ECO levels ended
-SIGNOFF PASS under the release bars in both runs, and every ECO database was bit for bit the trial's.
+Three release runs were made. The third, of commit 2b18969, passed every step, and **release 1.1 is signed off** with
+it. The first two each failed one own step and are kept below with their causes. In all three, both ECO levels ended
+SIGNOFF PASS under the release bars, and every ECO database was bit for bit the trial's.
 
-=========================================  ==============================  ==============================
-Item                                       first run                       second run
-=========================================  ==============================  ==============================
-commit built                               d70e666                         c19be9a
-started (UTC)                              17:01:04, 24 December 2026      21:06:54, 24 December 2026
-ended (UTC)                                20:30:48, 24 December 2026      00:28:59, 25 December 2026
-wall time of ``make signoff``              3 h 29 min 44 s                 3 h 22 min 5 s
-exit status                                2                               2
-steps passed                               22 of 23                        22 of 23
-step failed                                ``compare-pins-lef-bad``        ``release-hashes``
-peak memory in use on the machine          38.5 GB (19:49:10, ECO stages)  39.3 GB (23:51:00, sign-off)
-=========================================  ==============================  ==============================
+=================================  ========================  ========================  ========================
+Item                               first run                 second run                third run
+=================================  ========================  ========================  ========================
+commit built                       d70e666                   c19be9a                   2b18969
+started (UTC)                      2026-12-24 17:01:04       2026-12-24 21:06:54       2026-12-25 01:04:06
+ended (UTC)                        2026-12-24 20:30:48       2026-12-25 00:28:59       2026-12-25 04:46:20
+wall time of ``make signoff``      3 h 29 min 44 s           3 h 22 min 5 s            3 h 42 min 14 s
+exit status                        2                         2                         0
+steps passed                       22 of 23                  22 of 23                  24 of 24
+step failed                        ``compare-pins-lef-bad``  ``release-hashes``        none
+peak memory in use                 38.5 GB                   39.3 GB                   38.7 GB
+peak memory at (UTC)               19:49:10, ECO stages      23:51:00, sign-off        04:08:33, sign-off
+=================================  ========================  ========================  ========================
 
-c19be9a differs from d70e666 in one step of ``make signoff`` and in documents; the RTL patch, the ECO script, the
-sign-off configurations and every other step are the same.
+c19be9a differs from d70e666 in one step of ``make signoff`` and in documents. 2b18969 differs from c19be9a in the
+release hash check and its record (a global route database whose bytes match no recorded form is compared by its DEF
+and route guides, and the record gains their content lines), in one new step, ``release-hashes-grt-bad``, with its
+broken case, in one reading tool of runs/tools, and in documents. The RTL patch, the ECO script, the sign-off
+configurations and every other step are the same in all three.
 
 In the first run, ``compare-pins-lef-bad`` failed because it could not run: it read the release 1.0 hand-off LEF
 (build/svw/handoff/svw.lef), which this ``make signoff`` no longer writes, and the pin reader stopped with
 ``ORD-0001 ... svw.lef does not exist``. The step now reads the ECO's own LEF as ``compare-pins-lef-ready-bad``; run
 alone on the first run's build, it failed on the moved pins (``compare_pins: 5 faults``), as it must. In the second
-run it passed.
+and third runs it passed.
 
 In the second run, ``release-hashes`` failed on one file of 55: the base outline's global route database came out in
-a third form (section 2). The second run's summary (build/signoff/summary.txt) is given below. A ``-bad`` step passes
-when its check fails on the broken input, as it must.
+a third form (section 2). In the third run it passed on all 55 files by their bytes.
+
+The third run's summary (build/signoff/summary.txt) is given below; the 24 steps give 27 lines, since three steps run
+once for each level. A ``-bad`` step passes when its check fails on the broken input, as it must.
 
 .. code-block:: text
 
    global-place LEVEL=svw                   PASS
    svw                                      PASS
    svw_strip                                PASS
-   release-hashes                           FAIL
+   release-hashes                           PASS
    release-hashes-bad                       PASS
+   release-hashes-grt-bad                   PASS
    synth-ready                              PASS
    eco-ready LEVEL=svw                      PASS
    eco-ready LEVEL=svw_strip                PASS
@@ -102,11 +110,27 @@ The check now compares a global route database by its content when its bytes mat
 DEF and the route guides that scripts/grt_content.tcl writes from it. runs/release_1_0.sha1 was made again by
 scripts/release_hashes.py from the build folders of the release 1.0 run and the third full run; its SHA-1 lines are
 unchanged, and it gains one content line for each of the four global route databases (the third full run's contents
-equal the release run's). ``release-hashes-grt-bad``, a new step of ``make signoff``, moves one route guide of the base
-outline's global route database by one guide height and must fail the comparison. With these changes (commit ed025fd), ``release-hashes`` was run again alone on the second run's build: it passed
-on all 55 files, the base outline's global route database by its content (``content ae958a3075f2, DEF and route guides
-equal the record's``), and ``release-hashes-grt-bad`` and ``release-hashes-bad`` failed on their broken inputs, as
-they must. That is not a release run: ``make signoff`` of the commit that carries the change has not been run.
+equal the release run's). ``release-hashes-grt-bad``, a new step of ``make signoff``, moves one route guide of the
+base outline's global route database by one guide height and must fail the comparison. With these changes (commit
+ed025fd), ``release-hashes`` was run again alone on the second run's build: it passed on all 55 files, the base
+outline's global route database by its content (``content ae958a3075f2, DEF and route guides equal the record's``),
+and ``release-hashes-grt-bad`` and ``release-hashes-bad`` failed on their broken inputs, as they must. That rerun was
+not a release run.
+
+In the third run, of 2b18969, all 55 files equalled the record by their bytes, and the comparison by content was not
+needed. As in the first run, the base outline's global route database came out in the second recorded form
+(``SAME svw/results/asap7/svw/base/5_1_grt.odb a6b92ed78c9c (second recorded form)``) and the strip revision's in the
+first (82f29676d2ee):
+
+.. code-block:: text
+
+   RELEASE HASHES PASS: 55 files compared, 0 missing or different
+
+``release-hashes-bad`` failed on the changed record (``RELEASE HASHES FAIL: 28 files compared, 1 missing or
+different``), and ``release-hashes-grt-bad`` on the moved guide (``DIFFERS svw/results/asap7/svw/base/5_1_grt.odb
+e59a6e1d155b, recorded bb9c2ce7ac86 or a6b92ed78c9c; content 3c5c602ce1ec, recorded ae958a3075f2``), as they must.
+Over the five builds of release 1.0 so far, the base outline's global route database came out in the first form
+once, the second three times and the third once.
 
 3. The ECO
 ==========
@@ -114,7 +138,7 @@ they must. That is not a release run: ``make signoff`` of the commit that carrie
 The ECO stage of each level (``make eco-ready``) added one ``AND2x4_ASAP7_75t_SL`` (``eco_ready_reset_gate``) beside
 the ready decode, in the site of one decap fill cell (``FILLER_129_1052`` in ``svw``, ``FILLER_133_1002`` in
 ``svw_strip``), and tapped the active-low internal reset from the nets ``net10828`` and ``net14367`` of its buffer
-tree. In both runs its handed-over databases were bit for bit the trial's. Sign-off's ``frozen`` and ``goals``
+tree. In all three runs its handed-over databases were bit for bit the trial's. Sign-off's ``frozen`` and ``goals``
 checks counted the change against the release 1.0 database:
 
 =====================================  ==============================  ==============================
@@ -133,7 +157,8 @@ netlist is judged.
 4. Test
 =======
 
-The bench run reset_ready fails on the release 1.0 RTL (``bench-ready-v10``, second run):
+The bench run reset_ready fails on the release 1.0 RTL (``bench-ready-v10``, third run; the same six errors in the
+first two):
 
 .. code-block:: text
 
@@ -155,7 +180,7 @@ must.
 
 The slack of ``q_ready``, of the new path through the reset term, and each level's worst setup and hold in the
 functional mode are given below, in ps. The release 1.0 figures are from the release 1.0 run (Run record: release
-1.0); the 1.1 figures from the second run's sign-off of the ECO levels, read by runs/tools/integration_figures.tcl on
+1.0); the 1.1 figures from the third run's sign-off of the ECO levels, read by runs/tools/integration_figures.tcl on
 the layout and parasitics that sign-off extracted (one corner a session), and from sign-off's report.
 
 =========================================  ============  ============  ============  ============
@@ -180,8 +205,9 @@ mode, as the Banderole-SVW interface specification, section 10, sets out; its ou
 6. Sign-off
 ===========
 
-In both runs, both ECO levels ran ``signoff run --release`` side by side (``make signoff-level``), so nothing could be
-open and the record check compared each figure with the rows of runs/signoff.csv. The second run's figures are below.
+In all three runs, both ECO levels ran ``signoff run --release`` side by side (``make signoff-level``), so nothing
+could be open and the record check compared each figure with the rows of runs/signoff.csv. The third run's figures are
+below.
 
 =====================================  ==============================  ==============================
 Figure                                 ``svw_ready``                   ``svw_strip_ready``
@@ -203,8 +229,8 @@ mutants, all and control               29 of 30, 20 of 20              29 of 30,
 coverage, lines                        798 of 798                      798 of 798
 =====================================  ==============================  ==============================
 
-Every item of both reports equals the trial's, read item by item from the two runs' report.json files, apart from
-the folder names and the wall times. In the first run, too, every figure equalled the trial's except the RTL
+Every item of both reports equals the trial's, read item by item from the second and third runs' report.json files,
+apart from the folder names and the wall times. In the first run, too, every figure equalled the trial's except the RTL
 simulation's wall time. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0; the test-mode behaviour of the
 reset term rests on reset_ready in sign-off's gate-level runs of both ECO netlists. The surviving mutant is the leaf
 unit's ``recent_valid`` reset value, as in release 1.0.
@@ -212,20 +238,23 @@ unit's ``recent_valid`` reset value, as in release 1.0.
 7. Own scripts
 ==============
 
-Every own step of the second run but ``release-hashes`` passed, and every ``-bad`` twin failed on its broken input,
-as it must. The new reset run fails on the release 1.0 RTL at the ``q_ready`` check in both modes
-(``bench-ready-v10``, section 4). The four-state run passes on the patched copy and fails with the reset held off.
-The leaf unit's surviving mutant is proved equivalent (``formal-mutant``), and its broken twin fails. The scan shift
-simulation passed through all eight chains of both ECO netlists, and failed on a netlist with two flops' scan inputs
-swapped. The target checks passed on both ECO databases (6.0% SLVT of 81,142 and 81,856 cells; utilization 51.9%
-and 58.4% routed) and failed on the broken database. The pin comparison passed on the two ECO databases and failed on
-moved pins. ``handoff-ready`` wrote the hand-off views of both ECO databases, whose Liberty views and LEFs equal the
-trial's byte for byte (the GDS and SPEF differ only in their dates); the pin comparison of their LEFs passed, and
-``compare-pins-lef-ready-bad`` failed on the moved pins of a copy of the base outline's LEF, as it must.
+Every own step of the third run passed, and every ``-bad`` twin failed on its broken input, as it must. The new reset
+run fails on the release 1.0 RTL at the ``q_ready`` check in both modes (``bench-ready-v10``, section 4). The four-
+state run passes on the patched copy and fails with the reset held off. The leaf unit's surviving mutant is proved
+equivalent (``formal-mutant``), and its broken twin fails. The scan shift simulation passed through all eight chains
+of both ECO netlists, and failed on a netlist with two flops' scan inputs swapped. The target checks passed on both
+ECO databases (6.0% SLVT of 81,142 and 81,856 cells; utilization 51.9% and 58.4% routed) and failed on the broken
+database. The pin comparison passed on the two ECO databases and failed on moved pins. ``handoff-ready`` wrote the
+hand-off views of both ECO databases, whose Liberty views and LEFs equal the trial's byte for byte (the GDS and SPEF
+differ only in their dates: the third run's GDS differs from the second run's in its 202 and 198 date records alone,
+and its SPEF in its date line); the pin comparison of their LEFs passed, and ``compare-pins-lef-ready-bad`` failed on
+the moved pins of a copy of the base outline's LEF, as it must.
 
 8. Not run
 ==========
 
-No release run of the commit with the content comparison has been made; release 1.1 waits for one that passes every
-step. The hand-off views were checked for presence and pins only, as in release 1.0; their timing arcs were read by
-runs/tools/model_arcs.py for the integration notes and not compared with anything.
+In the third run the base outline's global route database matched a recorded form by its bytes, so the comparison by
+content ran only on the moved guide of ``release-hashes-grt-bad``, and on the second run's third form in the rerun of
+section 2. The hand-off views were checked for presence and pins only, as in release 1.0; their timing arcs were read
+by runs/tools/model_arcs.py for the integration notes, and in the third run they equal the trial's, as the views do;
+no limit judges them.

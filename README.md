@@ -18,23 +18,21 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
-**Release 1.1 is not yet signed off by a clean run.** It is release 1.0 with the q_ready reset ECO on both levels:
-`q_ready` is low at every edge at which the internal reset is asserted (Banderole-SVW interface specification, section
-10). Two clean `make signoff` runs were made, each in a fresh clone with an empty build folder (Run record: release
-1.1, and runs 21 to 24 of the runs table). Both rebuilt both release 1.0 levels and applied the ECO (eco/ patches on a
-copy under build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill site, no cell moved, removed or resized, five
-nets rerouted), and in both **both ECO levels ended SIGNOFF PASS under the release bars** (signoff/svw_ready.toml and
+**Release 1.1 is signed off.** It is release 1.0 with the q_ready reset ECO on both levels: `q_ready` is low at every
+edge at which the internal reset is asserted (Banderole-SVW interface specification, section 10). It was built from
+commit 2b18969 by one clean `make signoff` in a fresh clone with an empty build folder, which passed all 24 steps in
+3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table). That run rebuilt both release 1.0 levels, whose
+55 recorded files equalled the release 1.0 hash record by their bytes, and applied the ECO (eco/ patches on a copy
+under build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill site, no cell moved, removed or resized, five nets
+rerouted), and **both ECO levels ended SIGNOFF PASS under the release bars** (signoff/svw_ready.toml and
 signoff/svw_strip_ready.toml: 30 checks passed each; antenna, rebuilt, levels and faults not applicable; the record
-check finding every figure equal to runs/signoff.csv), with the ECO databases bit for bit the trial's. Neither run
-passed every step. The first, of commit d70e666, failed `compare-pins-lef-bad`, which read a view that the run no
-longer wrote. The second, of commit c19be9a, took 3 h 22 min and failed `release-hashes`: the base outline's global
-route database came out in a third form, whose DEF, route guides and pin access data equal those of the recorded
-forms, while every later database of both levels equalled the record. The check now compares that database by its DEF
-and route guides when its bytes match no recorded form, with a broken twin (`release-hashes-grt-bad`); run again alone
-on the second run's build, the check passed on all 55 files and both broken twins failed. Release 1.1 needs one more
-clean run of the commit that carries this change.
+check finding every figure equal to runs/signoff.csv), with the ECO databases bit for bit the trial's. Two earlier
+release runs each failed one own step: the first, of commit d70e666, `compare-pins-lef-bad`, which read a view that
+the run no longer wrote; the second, of commit c19be9a, `release-hashes`, on a third form of the base outline's global
+route database, whose DEF and route guides equal the recorded forms'. The check now compares that database by its DEF
+and route guides when its bytes match no recorded form, with a broken twin (`release-hashes-grt-bad`).
 
-The table gives release 1.1's figures, from the second run (commit c19be9a) and its sign-off of the ECO levels.
+The table gives release 1.1's figures, from its release run (commit 2b18969) and its sign-off of the ECO levels.
 Release 1.0's are in its run record.
 
 | Target | Specification | svw | svw_strip |
@@ -65,10 +63,10 @@ Release 1.0's are in its run record.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 
-The project's own checks ran in the second release run on the ECO databases and the patched copy (one `make` each),
-and all passed but the release hash check (above): the new reset run failing on the 1.0 RTL, the four-state reset
-simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels, the
-target checks of both levels (Vt mix 6.0% SLVT in both), the pin comparison of the two ECO databases, the hand-off
+The project's own checks ran in the release run on the ECO databases and the patched copy (one `make` each), and all
+passed: the release hash check of the rebuilt 1.0 databases, the new reset run failing on the 1.0 RTL, the four-state
+reset simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels,
+the target checks of both levels (Vt mix 6.0% SLVT in both), the pin comparison of the two ECO databases, the hand-off
 views of both levels (`make handoff-ready`) and the pin comparison of their LEFs; each broken twin (`-bad`) failed as
 it must. The Banderole-SVW integration notes give the hand-off figures.
 
@@ -83,13 +81,17 @@ skew in svw 42.4 ps (was 42.5), and one cell more in each level.
 ## What is closed and what is open
 
 Closed: the interface specification, implementation plan and review table (doc/); the Murphi models of the fill
-protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench
-of eleven runs (twelve on the patched copy of release 1.1), with coverage in CI; the locked throughput goal of 4.0 lane steps a cycle (4.000 measured) and the
-cell ceiling; both levels built by one `make signoff` from a clean checkout to the ECO stage's database, every check
-of the sign-off command passing on both under the release bars, and the hand-off views (release 1.0). For release 1.1: the specification of `q_ready` through reset, the review of the change (doc/design_review.rst, section 4), the
-patches in eco/ with a test that fails on the 1.0 RTL, the ECO script, the sign-off configurations of both ECO levels
-with their recorded figures, `make signoff` extended to rebuild 1.0, compare its databases with the release 1.0
-hash record and apply the ECO.
+protocol and the lookup pipeline; the Python reference model; the RTL at K = 4, frozen; the self-checking testbench of
+eleven runs (twelve on the patched copy of release 1.1), with coverage in CI; the locked throughput goal of 4.0 lane
+steps a cycle (4.000 measured) and the cell ceiling; both levels built by one `make signoff` from a clean checkout to
+the ECO stage's database, every check of the sign-off command passing on both under the release bars, and the hand-off
+views (release 1.0). For release 1.1: the specification of `q_ready` through reset, the review of the change
+(doc/design_review.rst, section 4), the patches in eco/ with a test that fails on the 1.0 RTL, the ECO script, the
+sign-off configurations of both ECO levels with their recorded figures, and `make signoff` extended to rebuild 1.0,
+compare its databases with the release 1.0 hash record and apply the ECO, whose release run passed every step. With
+it, release 1.0's fault against the requirements is closed: there `q_ready` could be high for about one cycle after
+`rst_n` fell while the internal reset was already asserted; reset_ready fails on the 1.0 RTL and passes on the patched
+copy and on both ECO netlists in sign-off's gate-level runs.
 
 Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
 nets; a level now routes in 22 minutes and 20 GB instead of 3 h 54 min and 35 GB, so the two levels route side by
@@ -101,13 +103,14 @@ Open, each with its figure from a release run (release 1.0's where the release 1
 changed in release 1.0 or 1.1, since each would move the released databases. A change that does lands only with its
 own run record and a new release number, and this README then names the release whose figures it shows.
 
-- The global route stage's database is not rebuilt bit for bit. Four builds of release 1.0 gave three forms of the
-  base outline's (95,160,307, 95,160,319 and 95,160,363 bytes) and two of the strip revision's. The DEF, the route
-  guides, each instance's pin access index and each pin's preferred access points read from the base outline's three
-  forms were the same, and every later stage's database was identical in all four builds (release 1.0 record, section 2; release 1.1 record, section 2). The
-  cause was not found. The release hash check compares that database by its DEF and route guides when its bytes match
-  no recorded form; that comparison leaves the rest of the database out, while the detailed route database after it
-  is still compared by its bytes.
+- The global route stage's database is not rebuilt bit for bit. Five builds of release 1.0 gave three forms of the
+  base outline's (95,160,307, 95,160,319 and 95,160,363 bytes, the second in three builds) and two of the strip
+  revision's. The DEF, the route guides, each instance's pin access index and each pin's preferred access points read
+  from the base outline's three forms were the same, and every later stage's database was identical in all five builds
+  (release 1.0 record, section 2; release 1.1 record, section 2). The cause was not found. The release hash check
+  compares that database by its DEF and route guides when its bytes match no recorded form; that comparison leaves the
+  rest of the database out, while the detailed route database after it is still compared by its bytes. In release
+  1.1's release run the database matched a recorded form by its bytes.
 - Clock skew at SS is 124.3 ps (svw) and 166.8 ps (svw_strip). No limit binds it, but it drives the hold repair.
 - The input of a macro clock buffer (`macro_clock_buffer_10/A` in svw, `macro_clock_buffer_8/A` in svw_strip) is at
   199.9 and 198.6 ps of slew at SS, a clock net at the 200 ps data-slew limit.
@@ -128,10 +131,6 @@ own run record and a new release number, and this README then names the release 
 - The macros are clocked 2 to 83 ps (base) and 22 to 55 ps (strip) ahead of the flops' mean in the flow's estimate,
   against the plan's 40. On the routed layout at SS they lie from 12.5 ps behind to 118.2 ps ahead (base) and 24.8 to
   55.6 ps ahead (strip), as the integration notes give them.
-- `q_ready` can be high for about one cycle after `rst_n` falls while the internal reset is already asserted, in
-  release 1.0. The release 1.1 ECO closes it: reset_ready fails on the 1.0 RTL and passes on the patched copy and on
-  both ECO netlists in sign-off's gate-level runs, and both ECO levels passed sign-off in two release runs. The item
-  stays listed until a clean `make signoff` of release 1.1 passes every step.
 - After the release 1.1 ECO, hold at FF in svw passes by 0.2 ps, and `q_ready` setup in svw_strip falls from +48.7 to
   +34.6 ps, since the new gate is a stage more there.
 - The interface specification asks the fill fabric to keep `m_fill_valid` low while `rst_n` is low; a fabric that
@@ -163,7 +162,7 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 | `make` | synthesis, floorplan, scan, and global placement of svw in build/svw |
 | `make svw`, `make svw_strip` | one level to GDS, then the ECO stage (handed-over results in build/LEVEL/results/asap7/svw/eco) |
 | `make eco` | the ECO stage of one level on its routed database |
-| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (3 h 29 min and 3 h 22 min in the two release runs of 1.1 on 15 cores, 39.3 GB at most; 1.0 alone took 2 h 37 min to 4 h 50 min on machines of this kind), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
+| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (3 h 22 min to 3 h 42 min in the three release runs of 1.1 on 15 cores, 39.3 GB at most; 1.0 alone took 2 h 37 min to 4 h 50 min on machines of this kind), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
 | `make signoff-1.0` | release 1.0 alone: both levels, `signoff run --release` on them and the own scripts, summary in build/signoff/summary_1_0.txt |
 | `make eco-ready LEVEL=...` | the release 1.1 ECO of one level on its handed-over 1.0 database (results in build/LEVEL/results/asap7/svw/ready) |
 | `make patched`, `make bench-ready`, `make bench-ready-v10` | the patched copy; every bench run on it; the new reset run on the 1.0 RTL, which must fail |
