@@ -76,6 +76,6 @@ Its release hash check failed on a third form of the base outline's global route
 section 2).
 
 Rows 25 and 26 are the same figures in the third release run of 1.1, one ``make signoff`` from a clean checkout of
-commit 2b18969, which passed all 24 steps. Its ECO databases were again bit for bit those of rows 19 and 20, and all
-55 recorded release 1.0 files equalled the release 1.0 record by their bytes (release 1.1 record, sections 1 and 2).
-Release 1.1 is signed off with this run.
+commit 2b18969, which passed all 24 steps; its record is commit 80f6fa9. Its ECO databases were again bit for bit
+those of rows 19 and 20, and all 55 recorded release 1.0 files equalled the release 1.0 record by their bytes (release
+1.1 record, sections 1 and 2). Release 1.1 is signed off with this run.

@@ -21,9 +21,10 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 **Release 1.1 is signed off.** It is release 1.0 with the q_ready reset ECO on both levels: `q_ready` is low at every
 edge at which the internal reset is asserted (Banderole-SVW interface specification, section 10). It was built from
 commit 2b18969 by one clean `make signoff` in a fresh clone with an empty build folder, which passed all 24 steps in
-3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table). That run rebuilt both release 1.0 levels, whose
-55 recorded files equalled the release 1.0 hash record by their bytes, and applied the ECO (eco/ patches on a copy
-under build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill site, no cell moved, removed or resized, five nets
+3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table). Its record is commit 80f6fa9, and this README,
+which names it, is tagged v1.1 where the release was made. That run rebuilt both release 1.0 levels, whose 55 recorded
+files equalled the release 1.0 hash record by their bytes, and applied the ECO (eco/ patches on a copy under
+build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill site, no cell moved, removed or resized, five nets
 rerouted), and **both ECO levels ended SIGNOFF PASS under the release bars** (signoff/svw_ready.toml and
 signoff/svw_strip_ready.toml: 30 checks passed each; antenna, rebuilt, levels and faults not applicable; the record
 check finding every figure equal to runs/signoff.csv), with the ECO databases bit for bit the trial's. Two earlier
