@@ -279,10 +279,11 @@ beat accepted after a configuration packet is granted before the packet executes
 
 Each cycle the arbiter grants up to K pending lanes of the beats in the issue window. A lane needs one level-1 bank
 row and one leaf bank node. Requesters are ordered oldest beat first and, inside a beat, by lane number starting at
-the lane held in the priority pointer and wrapping round (section 7.2). For each bank the first requester in that order
-sets the bank's row (level-1) or node (leaf). A lane is eligible when its level-1 row and its full 15-bit leaf node ID
-equal those set for its banks, and the first K eligible lanes are granted. Lanes that share a node share one read.
-The first pending lane of the oldest beat is therefore always granted.
+the lane held in the priority pointer and wrapping round (section 7.2). For each bank the first requester in that
+order sets the bank's row (level-1) or node (leaf). A lane is eligible when its level-1 row and its full 15-bit leaf
+node ID equal those set for its banks, and the first K eligible lanes are granted. Lanes that share a node share one
+read. The first pending lane of the oldest query beat is therefore always granted, except in the cycle in which a
+configuration packet executes.
 
 A lane that is still pending after the W-th cycle after its acceptance expires. It returns ``r_retry`` with all other
 fields zero and makes no bank access, so a held lane never changes the latency.
@@ -312,9 +313,9 @@ its node's fill is written can request the node again, and the second fill rewri
 ---------------------------
 
 The fabric may send a fill only while it holds a credit. It holds none after reset, gains one with each
-``m_fill_credit`` pulse and spends one with each ``m_fill_valid`` cycle. The block returns four credits after the
-reset sweep and one more each time a fill-buffer slot is freed, at most one pulse a cycle. Fills may return in any
-order, since each carries its request's tag.
+``m_fill_credit`` pulse and spends one with each ``m_fill_valid`` cycle. A credit may be spent at the edge at which
+its pulse is sampled. The block returns four credits after the reset sweep and one more each time a fill-buffer slot
+is freed, at most one pulse a cycle. Fills may return in any order, since each carries its request's tag.
 
 A fill whose entry is stale, when it arrives or at any time before it is written, is dropped, its entry is freed and
 its credit is returned. Otherwise it waits in the fill buffer for a leaf bank, as below, and is then written with the
@@ -325,10 +326,11 @@ credit is returned.
 ---------------------
 
 Fills never delay a granted lane. In each cycle, after the grant, at most one waiting fill is given a leaf bank that
-the granted group does not use, and it is written in that group's leaf access cycle. Among the fills that may write and
-whose bank is free, the oldest goes first. A fill that has been able to write for four consecutive cycles without being
-given a leaf bank holds ``q_ready`` low until it is given one, so the window drains and frees its bank. The count
-restarts whenever a fresh bit holds the fill back.
+the granted group does not use, and it is written in that group's leaf access cycle. Among the fills that may write
+and whose bank is free, the oldest goes first. A fill that has been able to write for four consecutive cycles without
+being given a leaf bank holds ``q_ready`` low until it is given one, so the window drains and frees its bank. A fill
+sampled at edge e can first be given a bank in the cycle that ends at edge e + 2. If it gets none through edge e + 5,
+``q_ready`` is low from edge e + 6. The count restarts whenever a fresh bit holds the fill back.
 
 Each leaf row has a fresh bit. A fill sets it. The first lookup hit on the row clears it, unless a fill has written
 the row since that lookup's leaf access. A fill aimed at a row whose fresh bit is set may not write. It waits until
@@ -337,9 +339,10 @@ to that row, and then writes. A second fill of the node that the row already hol
 the same word. A fill may not be given a leaf bank while another fill of the same row holds one and is not yet
 written. A fill holds ``q_ready`` low only while no fresh bit holds it back.
 
-A written word is therefore hit once or kept for 64 cycles. A lane that retried on a miss finds its node's word if its
-step is accepted again within FRESH_WAIT - L + 3 = 55 cycles of its result beat and is granted at that attempt. A lane
-that expires in between can find the node replaced, and then requests it again.
+A written word is therefore hit once or kept for 64 cycles. A lane whose lookup missed just before its node's word was
+written finds the word if its step is accepted again within FRESH_WAIT - L + 3 = 55 cycles of that result beat, is
+granted at that attempt, and no other lookup hits the word first. A lane that expires in between can find the node
+replaced, and then requests it again.
 
 8. Touch bits
 =============
@@ -357,17 +360,18 @@ at row {tag, row}[12:6] and column {tag, row}[5:0], where {tag, row} is the node
 
 A touch-drain packet holds ``q_ready`` low from its acceptance. When every accepted beat has returned its result, the
 block reads each of the 512 touch rows in order (bank 0 row 0 first, bank 3 row 127 last), sends it north as a touch
-row (``m_req_kind`` 1, ``m_req_addr`` = {bank, row} in bits [8:0], ``m_req_data`` the 64 bits) and clears it. The last
-row carries ``m_req_last``. ``q_ready`` may rise after the last row has been taken. Every touch set by a beat accepted
-before the drain packet is in that drain, and every touch of a later beat is in the next one, so no touch is lost or
-reported twice.
+row (``m_req_kind`` 1, ``m_req_addr`` = {bank, row} in bits [8:0], ``m_req_data`` the 64 bits) and clears it. Rows
+leave at most one every two cycles, so a drain holds ``q_ready`` low for at least 1,024 cycles. The last row carries
+``m_req_last``. ``q_ready`` is high again from the edge after the one at which the last row is taken, unless another
+condition of section 4.1 holds it low. Every touch set by a beat accepted before the drain packet is in that drain,
+and every touch of a later beat is in the next one, so no touch is lost or reported twice.
 
 9. Memory port
 ==============
 
-Requests use a valid and ready handshake. While ``m_req_valid`` is high and ``m_req_ready`` low, the request fields do
-not change. Fill requests and touch rows share the port, and their order is free. Fill words are described in section
-7.4. A fill for a tag that has no outstanding request is a protocol error of the fabric.
+Requests use a valid and ready handshake. Once ``m_req_valid`` is high it stays high, and the request fields do not
+change, until the request is taken. Fill requests and touch rows share the port, and their order is free. Fill words
+are described in section 7.4. A fill for a tag that has no outstanding request is a protocol error of the fabric.
 
 10. Reset
 =========
@@ -401,11 +405,12 @@ R + 130 and later   released, sweep ended         the decode of section 4.1
 ==================  ============================  =========================================================
 
 The sweep clears one touch row in every cycle from R + 2, so the 128 rows take ``SWEEP_CYCLES`` = 128 cycles.
-``q_ready`` can first be high at edge R + 130, and a beat presented with ``q_valid`` high then is accepted there.
-Four ``m_fill_credit`` pulses follow the sweep. The fabric must count ``m_fill_credit`` pulses from the 128th cycle
-after ``rst_n`` rises at the latest. No beat accepted before a reset returns a result after it. After reset,
-``r_active``, ``r_resident`` and ``r_retry`` are 0 until the first result beat, and ``m_req_kind`` and ``m_req_last``
-are 0 until the first request.
+``q_ready`` can first be high at edge R + 130, and a beat presented with ``q_valid`` high then is accepted there. Four
+``m_fill_credit`` pulses follow the sweep, at edges R + 131 to R + 134 (T + 130 to T + 133 in test mode, with T as
+defined below). The fabric must count ``m_fill_credit`` pulses from the 128th cycle after ``rst_n`` rises at the
+latest. No beat accepted before a reset returns a result after it. A level-1 write accepted at the edge before edge 1
+may or may not take effect, and one accepted earlier takes effect. After reset, ``r_active``, ``r_resident`` and
+``r_retry`` are 0 until the first result beat, and ``m_req_kind`` and ``m_req_last`` are 0 until the first request.
 
 In test mode (``test_mode`` high, ``scan_en`` low) the synchroniser is bypassed, so the internal reset equals
 ``rst_n`` low in the same cycle. ``q_ready`` is low at every edge at which ``rst_n`` is low, and at the 128 edges after
