@@ -54,7 +54,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(ROOT)/flow/
 # Own scripts run in the flow's environment
 RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(or $(2),$(basename $(notdir $(1)))) RUN_SCRIPT=$(1)
 
-.PHONY: synth synth-hier floorplan global-place cts global-route route final eco eco-ready svw svw_strip \
+.PHONY: synth synth-hier floorplan global-place cts global-route route final eco eco-ready eco-sync svw svw_strip \
         place-report layout-image ci-place check-place check-floorplan \
         check-floorplan-bad clean-flow compare-pins compare-pins-bad \
         handoff handoff-all
@@ -149,6 +149,28 @@ $(READY)/6_final.gds: $(READY)/6_1_fill.odb
 
 eco-ready: $(READY)/6_final.gds
 
+# ----------------------------------------------------------------------------
+# Release 1.2: test-mode hold leg of the reset synchroniser
+# ----------------------------------------------------------------------------
+# The handed-over 1.1 database of the level gets a second, delayed leg into
+# the first synchroniser stage for test mode, into the sync variant, routed
+# and filled as in the earlier ECOs.
+SYNC       = $(WORK)/results/asap7/svw/sync
+SYNC_ROUTE = $(call RUN,$(ROOT)/flow/lib/eco_route.tcl,eco_route_$$round) FLOW_VARIANT=sync
+
+$(SYNC)/6_1_fill.odb: $(READY)/6_final.odb $(ROOT)/flow/lib/eco_sync.tcl $(ROOT)/flow/lib/eco_route.tcl
+	mkdir -p $(SYNC)
+	rm -f $(SYNC)/eco_route_nets.txt $(SYNC)/eco_route.retry $@
+	SVW_ECO_SOURCE=$(READY) $(call RUN,$(ROOT)/flow/lib/eco_sync.tcl) FLOW_VARIANT=sync \
+	    || test -f $(SYNC)/eco_route.retry
+	$(call route_rounds,$(SYNC),eco-sync,SYNC_ROUTE)
+	test -f $@
+
+$(SYNC)/6_final.gds: $(SYNC)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=sync do-6_final.sdc do-6_report do-gds
+
+eco-sync: $(SYNC)/6_final.gds
+
 # Cell counts by unit, from a synthesis that keeps the hierarchy
 synth-hier:
 	$(MAKE) --no-print-directory synth WORK=$(ROOT)/build/$(LEVEL)_hier \
@@ -217,6 +239,7 @@ compare-pins-bad:
 
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/sync.mk
 
 # ============================================================================
 # Sign-off
@@ -254,9 +277,10 @@ power-sources:
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Both release 1.0 levels to GDS, their stage databases against the release
-# 1.0 hash record, the q_ready reset ECO of release 1.1 on both, the sign-off
-# command on each ECO level, then the project's own scripts on the ECO
-# databases and the patched copy. The base outline is placed first, since the
+# 1.0 hash record, the q_ready reset ECO of release 1.1 and the synchroniser
+# hold ECO of release 1.2 on both, the sign-off command on each level of the
+# latter, then the project's own scripts on its databases and the patched
+# copy. The base outline is placed first, since the
 # strip revision reads its scan-inserted netlist. A step written A|B runs its
 # two halves side by side (a detailed route takes about 20 GB), each writing
 # its log beside the summary. Every step runs even when an earlier one fails,
@@ -267,12 +291,13 @@ SIGNOFF_THREADS := 8
 
 SIGNOFF_STEPS = "global-place LEVEL=svw" "svw|svw_strip" "release-hashes" "release-hashes-bad" \
                 "release-hashes-grt-bad" "synth-ready" "eco-ready LEVEL=svw|eco-ready LEVEL=svw_strip" \
-                "signoff-level LEVEL=svw_ready|signoff-level LEVEL=svw_strip_ready" \
+                "eco-sync LEVEL=svw|eco-sync LEVEL=svw_strip" \
+                "signoff-level LEVEL=svw_sync|signoff-level LEVEL=svw_strip_sync" \
                 "bench-ready-v10" "four-state-ready" "four-state-ready-bad" "formal-mutant" "formal-mutant-bad" \
-                "scan-shift-ready LEVEL=svw" "scan-shift-ready LEVEL=svw_strip" "scan-shift-ready-bad" \
-                "check-targets-ready LEVEL=svw" "check-targets-ready LEVEL=svw_strip" "check-targets-bad" \
-                "compare-pins-ready" "compare-pins-bad" \
-                "handoff-ready" "compare-pins-lef-ready" "compare-pins-lef-ready-bad"
+                "scan-shift-sync LEVEL=svw" "scan-shift-sync LEVEL=svw_strip" "scan-shift-sync-bad" \
+                "check-targets-sync LEVEL=svw" "check-targets-sync LEVEL=svw_strip" "check-targets-bad" \
+                "compare-pins-sync" "compare-pins-bad" \
+                "handoff-sync" "compare-pins-lef-sync" "compare-pins-lef-sync-bad"
 
 # Release 1.0 alone: its levels, their sign-off and the own scripts on them.
 # The [frozen] check of each ECO level starts from these databases.

@@ -17,11 +17,11 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # Functional mode: the reset synchroniser is in circuit.
 set_case_analysis 0 [get_ports test_mode]
 
-# Functional mode: scan shift is off. The implementation flow leaves scan_en
-# free (SVW_SCAN_EN_FREE) so that the shift paths also get hold repair.
-# There scan_en gets no setup check, because sign-off times it fully in both
-# modes: held at 0 here, and at the 10 ns shift period in the shift mode.
-# Timed at the core period it would only fill the flow's setup reports.
+# Functional mode: scan_en is held low. The implementation flow leaves it
+# free (SVW_SCAN_EN_FREE), so that hold repair also covers the shift paths
+# and the paths from scan_en. There scan_en has no setup check at the core
+# period, because it switches only at the shift clock. Sign-off times its
+# paths, setup and hold, in the shift mode.
 if {![info exists ::env(SVW_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {

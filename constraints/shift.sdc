@@ -1,5 +1,5 @@
 # ============================================================================
-# shift.sdc  Scan shift mode constraints
+# shift.sdc  Test mode constraints at the shift clock
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -12,11 +12,13 @@ set_clock_uncertainty -hold  8  [get_clocks shift_clk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: rst_n bypasses the reset synchroniser.
+# Test mode: rst_n bypasses the reset synchroniser and drives the control
+# state directly, so it is timed as a synchronous input below.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode: every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis, because it switches between shift and capture
+# in every pattern. Its paths to the scan flops and clock gates are timed from
+# the outside delays below, setup and hold, with the capture paths as well.
 
 # ----------------------------------------------------------------------------
 # Derates and electrical limits
@@ -53,12 +55,3 @@ set_input_delay  {*}$outside -max 4000 $shift_in
 set_input_delay  {*}$outside -min 0    $shift_in
 set_output_delay {*}$outside -max 4000 $shift_out
 set_output_delay {*}$outside -min 0    $shift_out
-
-# ----------------------------------------------------------------------------
-# Reset
-# ----------------------------------------------------------------------------
-# rst_n is asynchronous at the pin in every mode and is held high while the
-# chains shift. Bound its paths to one shift period, with no hold relation to
-# the shift clock.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -134,8 +134,9 @@ Ports               Outside   Budget  Setup, SS      Setup, SS      Hold, FF    
 ``rst_n``           888.8     n/a     +36.3          +30.3          n/a            n/a
 ==================  ========  ======  =============  =============  =============  =============
 
-``rst_n`` is bounded by a maximum delay of one period from the pin to the first synchroniser stage and has no hold
-check, because it is asynchronous. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed. The
+In the functional mode ``rst_n`` is bounded by a maximum delay of one period from the pin to the first synchroniser
+stage and has no hold check, because it is asynchronous there. ``test_mode`` is constant in each mode and is not
+timed, and ``scan_en`` is held at 0 in the functional mode. Both are timed in the shift mode, as section 5 gives. The
 worst hold path of the base outline is a query input (``q_pos_x[111]`` into ``u_query.age0_step[689]``, +0.9 ps),
 and that is also the block's worst hold slack. Its margin rests on the minimum outside delay of 0 ps, so the
 sequencer's query registers must not be clocked earlier than the block's register mean. The worst setup slack of the
@@ -235,7 +236,8 @@ chains 0 to 4               1,554 flops each, output equal to the input pattern
 chains 5 to 7               1,553 flops each, output the inverse of the input pattern
 shift clock                 ``shift_clk`` on ``clk``, 10 ns (100 MHz), 15.54 us for a full load
 functional mode             ``scan_en`` = 0, ``test_mode`` = 0
-shift mode                  ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high
+shift                       ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high
+capture in test mode        ``scan_en`` = 0, ``test_mode`` = 1
 shift port delays           4.0 ns in and out on every pin
 shift slack, SS / FF        setup +4.99 ns (``svw``) and +5.03 ns (``svw_strip``), hold +0.9 ps
                             and +2.7 ps
@@ -243,8 +245,9 @@ shift slack, SS / FF        setup +4.99 ns (``svw``) and +5.03 ns (``svw_strip``
 
 The chain lengths were measured by the scan shift simulation (``make scan-shift``) of each level's handed-over
 netlist, which shifts a pattern through every chain and compares every bit. ``test_mode`` bypasses the reset
-synchroniser, so in test ``rst_n`` resets the control state directly. Only the functional and shift modes are timed.
-No capture mode is constrained, and no ATPG patterns are delivered.
+synchroniser, so in test ``rst_n`` resets the control state directly. The shift mode times the shift and the capture
+cycles at the shift clock, with ``scan_en`` and ``rst_n`` as inputs of 4.0 ns maximum and 0 minimum outside delay.
+Capture at the core clock is not constrained, and no ATPG patterns are delivered.
 
 6. Reset
 ========
@@ -433,9 +436,7 @@ Waiver or exception                         Reason
                                             writes the tag into the upper bits itself (Banderole-SVW interface
                                             specification, section 5.3)
 ``rst_n``, maximum delay of one period      the pin is asynchronous, so the path to the first synchroniser stage
-and no hold check, in both modes            is bounded to a known cycle and has no hold relation to the clock
-``rst_n`` synchroniser bypass in shift      ``test_mode`` bypasses the synchroniser so that scan can reset the
-                                            control state
+and no hold check, in the functional mode   is bounded to a known cycle and has no hold relation to the clock
 ``scan_in``, ``scan_out`` added at layout   the chains are stitched after placement, and in the RTL
                                             ``scan_out`` is tied low
 SRAM timing derated by 10%                  the platform's SRAM views are typical only, so every path through a

@@ -90,13 +90,13 @@ Port                   Dir   Width  Edge  Meaning
 
 The block is timed in two modes on its one clock pin. Setup is timed at SS, 0.63 V and 100 C and hold at FF, both
 with 5% OCV on every standard cell and net and 10% on the SRAM macros, whose views are typical only. The clock of
-each mode and the pin states that select it are given below.
+each mode and its pin states are given below. ``test_mode`` selects the mode.
 
 =====  ========================  =================  ================  =============  ===========
 Mode   Clock on ``clk``          Setup uncertainty  Hold uncertainty  ``test_mode``  ``scan_en``
 =====  ========================  =================  ================  =============  ===========
 func   888.8 ps (1.125 GHz)      25 ps              8 ps              0              0
-shift  10 ns (100 MHz)           25 ps              8 ps              1              1
+shift  10 ns (100 MHz)           25 ps              8 ps              1              0 or 1
 =====  ========================  =================  ================  =============  ===========
 
 Outside delays count from the mean clock arrival at the block's registers, and the minimum outside delay is 0 on every
@@ -116,11 +116,12 @@ Ports                                                  Dir   Outside delay  Load
 =====================================================  ====  =============  ======
 
 In the shift mode every input and output has an outside delay of 4.0 ns, and every output a load of 4 fF.
-``test_mode`` and ``scan_en`` are constant within a mode. ``rst_n`` is asynchronous in both modes, so its paths from
-the pin are bounded by one period of the mode's clock and have no hold check. In the functional mode the only such
-path ends at the first synchroniser stage. In the shift mode ``test_mode`` bypasses the synchroniser, so the bound
-covers every path from ``rst_n`` into the control state and to ``q_ready``. The budgets
-that these delays leave inside the block are derived in the Banderole-SVW implementation plan, section 9.
+``test_mode`` is constant within a mode. ``scan_en`` is 0 in the functional mode. In the shift mode it switches
+between shift and capture, and it is timed like every other input of that mode. ``rst_n`` is asynchronous in the
+functional mode, so its path from the pin to the first synchroniser stage is bounded by one period and has no hold
+check. In the shift mode ``test_mode`` bypasses the synchroniser, and ``rst_n`` is a synchronous input, timed like
+every other input of that mode into the control state and to ``q_ready`` (section 10). The budgets that these delays
+leave inside the block are derived in the Banderole-SVW implementation plan, section 9.
 
 4. Query and result beats
 =========================
@@ -413,12 +414,11 @@ may or may not take effect, and one accepted earlier takes effect. After reset, 
 ``r_retry`` are 0 until the first result beat, and ``m_req_kind`` and ``m_req_last`` are 0 until the first request.
 
 In test mode (``test_mode`` high, ``scan_en`` low) the synchroniser is bypassed, so the internal reset equals
-``rst_n`` low in the same cycle. ``q_ready`` is low at every edge at which ``rst_n`` is low, and at the 128 edges after
-the last such edge while the sweep runs. With T the last edge at which ``rst_n`` is low, ``q_ready`` can first be high
-at edge T + 129. Here ``rst_n`` is taken as a synchronous input that meets the outside delay of section 3.2 at those
-edges, because ``q_ready`` then has a combinational path from ``rst_n``, which the shift mode bounds with the other
-paths from ``rst_n``. While ``scan_en`` is high the flops shift and the sweep does not run, so ``q_ready`` follows the
-shifted state.
+``rst_n`` low in the same cycle. ``q_ready`` is low at every edge at which ``rst_n`` is low, and at the 128 edges
+after the last such edge while the sweep runs. With T the last edge at which ``rst_n`` is low, ``q_ready`` can first
+be high at edge T + 129. Here ``rst_n`` is a synchronous input that must meet the outside delays of the shift mode
+(section 3.2), at most 4.0 ns and at least 0, and ``q_ready`` has a combinational path from it. While ``scan_en`` is
+high the flops shift and the sweep does not run, so ``q_ready`` follows the shifted state.
 
 11. Where requests meet
 =======================

@@ -199,22 +199,25 @@ There is one clock port, ``clk``, on the south edge, and no asynchronous clock. 
 Mode     SDC clock        Period    Case analysis                   Port delays
 =======  ===============  ========  ==============================  ==================================
 func     ``core_clk``     888.8 ps  scan_en = 0, test_mode = 0      the specification's
-shift    ``shift_clk``    10 ns     scan_en = 1, test_mode = 1      4.0 ns in and out on every port
+shift    ``shift_clk``    10 ns     test_mode = 1                   4.0 ns in and out on every port
 =======  ===============  ========  ==============================  ==================================
 
 The design is flat, so there is no hierarchy to time across and every path is timed in one netlist. The clock tree is
 built of LVT cells. Port registers stay near the mean clock arrival of the tree, because the port budgets count from
 it.
 
-The flow reads the functional constraints with ``scan_en`` left free, so that hold repair also covers the shift
-paths. There ``scan_en`` has no setup check, since sign-off times it in both modes.
+In the shift mode ``scan_en`` has no case analysis, because it switches between shift and capture in every pattern.
+Its paths to the 12,543 SE pins are timed there, setup and hold, from the outside delays of that mode, together with
+the capture paths. The flow reads the functional constraints with ``scan_en`` left free, so that hold repair also
+covers the shift paths and the paths from ``scan_en``. There ``scan_en`` has no setup check at the core period.
 
-The path from ``rst_n`` to the first synchroniser stage is bounded by one period and has no hold check, because the
-pin is asynchronous. In the shift mode ``test_mode`` bypasses the synchroniser, and the same bound of one shift
-period covers every path from ``rst_n``. Each exception carries its written reason in the constraints. The flow
-counts the 400 ps input delay and the reference register's clock arrival into the functional bound, so its global
-route reports ``rst_n`` 9.8 ps short in the base outline and 7.6 ps short in the strip revision. Sign-off times the
-bound alone and passes it (Run record: third full run of both levels, sections 4 and 6).
+In the functional mode the path from ``rst_n`` to the first synchroniser stage is bounded by one period and has no
+hold check, because the pin is asynchronous. In the shift mode ``test_mode`` bypasses the synchroniser, and ``rst_n``
+is timed as a synchronous input, setup and hold, into the control state and to ``q_ready``. Each exception carries its
+written reason in the constraints. The flow counts the 400 ps input delay and the reference register's clock arrival
+into the functional bound, so its global route reports ``rst_n`` 9.8 ps short in the base outline and 7.6 ps short in
+the strip revision. Sign-off times the bound alone and passes it (Run record: third full run of both levels, sections
+4 and 6).
 
 4.1 Clock tree
 --------------
@@ -320,8 +323,8 @@ The acceptance decode has a reset term, so that no beat is accepted at an edge a
 asserted. The sweep flag alone left ``q_ready`` high at the first reset edge, because reset sets the flag only at that
 edge. Release 1.0 was built without the term, and release 1.1 adds it as a functional ECO on both routed databases
 (Run record: q_ready reset ECO). The term is taken from the active-low output of the synchroniser's bypass gate,
-so in test mode ``q_ready`` follows ``rst_n`` in the same cycle, and the shift mode bounds that path with the other
-paths from ``rst_n``. In the functional mode the term comes from the second synchroniser stage, a register, and the
+so in test mode ``q_ready`` follows ``rst_n`` in the same cycle, and the shift mode times that path, setup and hold,
+with the other paths from ``rst_n``. In the functional mode the term comes from the second synchroniser stage, a register, and the
 ``q_ready`` budget of section 9 covers it.
 
 5.2 Minimum length

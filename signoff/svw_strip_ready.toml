@@ -75,13 +75,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "reset pin, asynchronous at the pin, two-flop synchroniser"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchroniser in scan shift"
-
-
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------

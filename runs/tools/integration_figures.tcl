@@ -4,8 +4,8 @@
 # ============================================================================
 # Reads what one sign-off run of a level left in its folder (the layout it
 # exported, the SPEF it extracted at one corner, and the Liberty list of its
-# functional timing run at that corner), applies constraints/func.sdc with
-# that one corner loaded, as sign-off times it, and writes:
+# timing run of the mode at that corner), applies the mode's constraints
+# with that one corner loaded, as sign-off times it, and writes:
 #   port GROUP max|min SLACK_PS START END   worst path of each port group,
 #                                           and of the q_ready reset term
 #                                           (q_ready_reset) where it exists
@@ -13,20 +13,29 @@
 #   clock macro NAME MID OFFSET                   an SRAM's clock pin, mid
 #                                                 arrival and its offset
 #                                                 against the flops' mean
-# A mid arrival is halfway between the early and the late one.
+# A mid arrival is halfway between the early and the late one. In the shift
+# mode the groups are scan_en and rst_n, and OUT.paths gets report_checks of
+# the worst setup and hold path from each.
 #
 # Run from the project's root, one corner a session:
 #   SVW_IF_SIGNOFF=build/signoff/svw SVW_IF_CORNER=SS SVW_IF_OUT=F \
 #       openroad -no_splash -no_init -threads 1 -exit runs/tools/integration_figures.tcl
-# Any missing input, or a group without a timed path, stops it with an error.
+# SVW_IF_MODE (func or shift, default func) picks the mode, SVW_IF_SDC reads
+# another copy of its constraints (an older one, say), and SVW_IF_UNTIMED
+# names the groups that may have no timed path: they print "none", and every
+# other group without one stops the run with an error, as a missing input does.
 
-set dir    $::env(SVW_IF_SIGNOFF)
-set corner $::env(SVW_IF_CORNER)
+set dir     $::env(SVW_IF_SIGNOFF)
+set corner  $::env(SVW_IF_CORNER)
+set mode    [expr {[info exists ::env(SVW_IF_MODE)] ? $::env(SVW_IF_MODE) : "func"}]
+set sdc     [expr {[info exists ::env(SVW_IF_SDC)] ? $::env(SVW_IF_SDC) : "constraints/$mode.sdc"}]
+set untimed [expr {[info exists ::env(SVW_IF_UNTIMED)] ? $::env(SVW_IF_UNTIMED) : ""}]
+if {$mode ni {func shift}} { error "integration_figures: unknown mode $mode" }
 set roles  {SS slow TT typical FF fast}
 if {![dict exists $roles $corner]} { error "integration_figures: unknown corner $corner" }
 
-# The Liberty list of sign-off's own functional run at this corner
-set script $dir/timing/func/$corner/sta.tcl
+# The Liberty list of sign-off's own run of the mode at this corner
+set script $dir/timing/$mode/$corner/sta.tcl
 set f [open $script]; set text [read $f]; close $f
 if {![regexp {set ::so::libs \[list ([^\]]*)\]} $text -> libs] || [llength $libs] < 4} {
     error "integration_figures: no Liberty list in $script"
@@ -42,13 +51,13 @@ sta::set_path_divider /
 
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE)   [dict get $roles $corner]
-set ::env(SIGNOFF_MODE)   func
+set ::env(SIGNOFF_MODE)   $mode
 set ::clock_tree_built 1
-source constraints/func.sdc
+source $sdc
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 
 set out [open $::env(SVW_IF_OUT) w]
-puts $out "# integration_figures.tcl: $dir, corner $corner, constraints/func.sdc"
+puts $out "# integration_figures.tcl: $dir, mode $mode, corner $corner, $sdc"
 
 # ----------------------------------------------------------------------------
 # Port groups
@@ -56,7 +65,7 @@ puts $out "# integration_figures.tcl: $dir, corner $corner, constraints/func.sdc
 proc group_ports {pattern direction} {
     get_ports -quiet -filter "direction == $direction" $pattern
 }
-set groups {
+set groups(func) {
     q_in      q_*         input  -from
     q_ready   q_ready     output -to
     r_out     r_*         output -to
@@ -66,7 +75,12 @@ set groups {
     scan_out  scan_out*   output -to
     rst_n     rst_n       input  -from
 }
-foreach {group pattern direction side} $groups {
+set groups(shift) {
+    scan_en   scan_en     input  -from
+    rst_n     rst_n       input  -from
+}
+if {$mode eq "shift"} { set paths [open $::env(SVW_IF_OUT).paths w] }
+foreach {group pattern direction side} $groups($mode) {
     set ports [group_ports $pattern $direction]
     if {[llength $ports] == 0} { error "integration_figures: no ports in group $group" }
     foreach delay {max min} {
@@ -74,9 +88,16 @@ foreach {group pattern direction side} $groups {
         foreach end [sta::find_timing_paths $side $ports -path_delay $delay -group_path_count 1] {
             if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
         }
+        if {$mode eq "shift"} {
+            utl::teeStringBegin
+            report_checks $side $ports -path_delay $delay -format full_clock_expanded -fields {slew cap}
+            puts $paths "# $group, $delay, report_checks $side [get_full_name $ports]"
+            puts $paths [utl::teeStringEnd]
+        }
         if {$worst eq ""} {
-            # rst_n has no hold relation (asynchronous pin, no hold check)
-            if {$group eq "rst_n" && $delay eq "min"} { puts $out "port $group min none - -"; continue }
+            # The functional mode gives rst_n no hold relation (asynchronous pin)
+            if {$mode eq "func" && $group eq "rst_n" && $delay eq "min"} { puts $out "port $group min none - -"; continue }
+            if {$group in $untimed} { puts $out "port $group $delay none - -"; continue }
             error "integration_figures: no $delay path for group $group"
         }
         puts $out [format "port %s %s %.1f %s %s" $group $delay [get_property $worst slack] \
@@ -84,9 +105,11 @@ foreach {group pattern direction side} $groups {
     }
 }
 
+if {$mode eq "shift"} { close $paths }
+
 # The reset term of release 1.1, where the layout holds its gate
 set reset_term [get_pins -quiet eco_ready_reset_gate/B]
-if {[llength $reset_term]} {
+if {$mode eq "func" && [llength $reset_term]} {
     foreach delay {max min} {
         set worst [sta::find_timing_paths -through $reset_term -to [get_ports q_ready] -path_delay $delay -group_path_count 1]
         if {$worst eq ""} { error "integration_figures: no $delay path through the reset term to q_ready" }

@@ -166,6 +166,8 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 | `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (3 h 22 min to 3 h 42 min in the three release runs of 1.1 on 15 cores, 39.3 GB at most; 1.0 alone took 2 h 37 min to 4 h 50 min on machines of this kind), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
 | `make signoff-1.0` | release 1.0 alone: both levels, `signoff run --release` on them and the own scripts, summary in build/signoff/summary_1_0.txt |
 | `make eco-ready LEVEL=...` | the release 1.1 ECO of one level on its handed-over 1.0 database (results in build/LEVEL/results/asap7/svw/ready) |
+| `make eco-sync LEVEL=...` | the release 1.2 ECO of one level on its handed-over 1.1 database (results in build/LEVEL/results/asap7/svw/sync) |
+| `make scan-shift-sync`, `make check-targets-sync`, `make compare-pins-sync`, `make handoff-sync`, `make compare-pins-lef-sync` | the own checks and the hand-off views on the release 1.2 databases, each check with its `-bad` twin |
 | `make patched`, `make bench-ready`, `make bench-ready-v10` | the patched copy; every bench run on it; the new reset run on the 1.0 RTL, which must fail |
 | `make synth-ready`, `make four-state-ready` | resynthesis of the patched copy (the ECO levels' reference for equivalence); the four-state run on it |
 | `make release-hashes`, `make release-hashes-bad`, `make release-hashes-grt-bad` | each rebuilt 1.0 stage database against the release 1.0 hash record (a global route database by its bytes, or else by its DEF and route guides), a changed record that must fail, and a global route database with one guide moved that must fail |
