@@ -79,7 +79,8 @@ set groups(shift) {
     scan_en   scan_en     input  -from
     rst_n     rst_n       input  -from
 }
-if {$mode eq "shift"} { set paths [open $::env(SVW_IF_OUT).paths w] }
+set paths $::env(SVW_IF_OUT).paths
+if {$mode eq "shift"} { close [open $paths w] }
 foreach {group pattern direction side} $groups($mode) {
     set ports [group_ports $pattern $direction]
     if {[llength $ports] == 0} { error "integration_figures: no ports in group $group" }
@@ -88,24 +89,29 @@ foreach {group pattern direction side} $groups($mode) {
         foreach end [sta::find_timing_paths $side $ports -path_delay $delay -group_path_count 1] {
             if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
         }
-        if {$mode eq "shift"} {
-            utl::teeStringBegin
-            report_checks $side $ports -path_delay $delay -format full_clock_expanded -fields {slew cap}
-            puts $paths "# $group, $delay, report_checks $side [get_full_name $ports]"
-            puts $paths [utl::teeStringEnd]
-        }
         if {$worst eq ""} {
             # The functional mode gives rst_n no hold relation (asynchronous pin)
-            if {$mode eq "func" && $group eq "rst_n" && $delay eq "min"} { puts $out "port $group min none - -"; continue }
-            if {$group in $untimed} { puts $out "port $group $delay none - -"; continue }
-            error "integration_figures: no $delay path for group $group"
+            if {$mode eq "func" && $group eq "rst_n" && $delay eq "min"} {
+                puts $out "port $group min none - -"
+            } elseif {$group in $untimed} {
+                puts $out "port $group $delay none - -"
+            } else {
+                error "integration_figures: no $delay path for group $group"
+            }
+        } else {
+            puts $out [format "port %s %s %.1f %s %s" $group $delay [get_property $worst slack] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
         }
-        puts $out [format "port %s %s %.1f %s %s" $group $delay [get_property $worst slack] \
-            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+
+        # A new search frees the path ends above, so the report comes last
+        if {$mode eq "shift"} {
+            set file [open $paths a]
+            puts $file "# $group, $delay, report_checks $side [get_full_name $ports]"
+            close $file
+            report_checks $side $ports -path_delay $delay -format full_clock_expanded -fields {slew cap} >> $paths
+        }
     }
 }
-
-if {$mode eq "shift"} { close $paths }
 
 # The reset term of release 1.1, where the layout holds its gate
 set reset_term [get_pins -quiet eco_ready_reset_gate/B]
