@@ -83,21 +83,21 @@ reason = "reset pin, asynchronous at the pin, two-flop synchroniser"
 [frozen]
 start  = "build/svw/results/asap7/svw/ready/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "hold ECO of release 1.2: an AO22 gives the first synchroniser stage a delayed leg from rst_n in test mode, so the netlist changes by that gate and its delay cell and is not kept"
+reason = "hold ECO of release 1.2: an AO21 gives the first synchroniser stage a second leg from rst_n for test mode, through an AND2 with test_mode and a delay cell, so the netlist changes by those three cells and is not kept"
 
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
-# Set from the change: the ECO script adds one AO22 and one delay cell in
-# sites of fill cells, which [frozen] does not count as start cells, moves
-# and resizes nothing, and reroutes the rst_n data net, both test_mode select
-# nets and the wires that crossed the new sites on M1 and M2 (five nets
-# in the ECO run of the synchroniser hold ECO record, besides the two new
-# nets).
+# Set from the change: the ECO script adds one AO21, one AND2 and one delay
+# cell in sites of fill cells, which [frozen] does not count as start cells,
+# moves and resizes nothing, and reroutes the rst_n data net, both test_mode
+# select nets and the wires that crossed the new sites on M1 and M2 (three
+# nets in the ECO run of the synchroniser hold ECO record, besides the
+# three new nets).
 
 [[goal]]
 figure = "cells_added"
-max    = 2
+max    = 3
 
 [[goal]]
 figure = "cells_removed"
@@ -113,4 +113,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5
+max    = 3

@@ -5,11 +5,13 @@
 # In test mode rst_n is a synchronous input with a minimum outside delay of
 # 0, and the first synchroniser stage, clocked late in the tree, misses hold
 # from it. A delay there would break the functional bound of one period on
-# the same path, so the stage gets a second leg: AO22 picks rst_n directly
-# while test_mode is low and through a delay cell while it is high. Both legs
-# carry rst_n, so the logic is unchanged. The new cells go into fill, only
-# the changed nets and the wires crossing the new cells are rerouted, and
-# eco_route.tcl then routes and fills.
+# the same path, so the stage gets a second leg: an AO21 takes rst_n directly
+# while test_mode is low, and rst_n ANDed with test_mode through a delay cell
+# while it is high. Both legs carry rst_n, so the logic is unchanged. The AND
+# comes before the delay because the timer ends the functional bound at the
+# first pin that test_mode blocks, and a delay ahead of that pin would count.
+# The new cells go into fill, only the changed nets and the wires crossing
+# the new cells are rerouted, and eco_route.tcl then routes and fills.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -92,8 +94,8 @@ if {$mode_low eq ""} {
 }
 foreach net [list $reset_net $mode_high $mode_low] {
     set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads > 30} {
-        utl::error FLW 973 "[$net getName] has $loads loads, no room for two more"
+    if {$loads > 29} {
+        utl::error FLW 973 "[$net getName] has $loads loads, no room for the new ones"
     }
 }
 utl::info FLW 974 "data net [$reset_net getName], selects [$mode_high getName] and [$mode_low getName]"
@@ -103,8 +105,9 @@ utl::info FLW 974 "data net [$reset_net getName], selects [$mode_high getName] a
 # ----------------------------------------------------------------------------
 # Each cell takes the nearest run of abutting fill cells (fillers and decaps)
 # whose widths add up exactly to its own, so that no other cell moves.
-set gate_master  [[ord::get_db] findMaster AO22x1_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set gate_master   [[ord::get_db] findMaster AO21x1_ASAP7_75t_L]
+set enable_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set delay_master  [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
 set reach        [expr {20 * $dbu}]
 
@@ -180,17 +183,21 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 lassign [centre $first] first_x first_y
-set gate  [place_in_fill $gate_master eco_sync_leg_gate $first_x $first_y]
-set delay [place_in_fill $delay_master eco_sync_leg_delay $first_x $first_y]
+set gate   [place_in_fill $gate_master eco_sync_leg_gate $first_x $first_y]
+set enable [place_in_fill $enable_master eco_sync_leg_enable $first_x $first_y]
+set delay  [place_in_fill $delay_master eco_sync_leg_delay $first_x $first_y]
 
+set enabled_net [odb::dbNet_create $block eco_sync_leg_enabled]
 set delayed_net [odb::dbNet_create $block eco_sync_leg_delayed]
 set stage_net   [odb::dbNet_create $block eco_sync_leg_stage]
-[$delay findITerm A] connect $reset_net
+[$enable findITerm A] connect $reset_net
+[$enable findITerm B] connect $mode_high
+[$enable findITerm Y] connect $enabled_net
+[$delay findITerm A] connect $enabled_net
 [$delay findITerm Y] connect $delayed_net
 [$gate findITerm A1] connect $reset_net
 [$gate findITerm A2] connect $mode_low
-[$gate findITerm B1] connect $delayed_net
-[$gate findITerm B2] connect $mode_high
+[$gate findITerm B] connect $delayed_net
 $data_pin disconnect
 $data_pin connect $stage_net
 [$gate findITerm Y] connect $stage_net
@@ -204,11 +211,11 @@ check_placement -verbose
 # The changed nets, and kept wires that cross a new cell on M1, V1 or M2,
 # since such a wire blocks the cell's pin access.
 set touched [dict create]
-foreach net [list $reset_net $mode_high $mode_low $delayed_net $stage_net] {
+foreach net [list $reset_net $mode_high $mode_low $enabled_net $delayed_net $stage_net] {
     dict set touched [$net getName] $net
 }
 set boxes {}
-foreach inst [list $gate $delay] {
+foreach inst [list $gate $enable $delay] {
     set box [$inst getBBox]
     lappend boxes [list [expr {[$box xMin] - $dbu / 10}] [$box yMin] [expr {[$box xMax] + $dbu / 10}] [$box yMax]]
 }
