@@ -20,13 +20,15 @@ Two revisions are placed and routed from one frozen scan-inserted netlist. The b
 the current stepping. The strip revision (level ``svw_strip``) is 21.06 um shorter, because the texture filter takes
 a full-width strip of the north edge in the next stepping. Both have the top cell ``svw`` and the same ports.
 
-Both levels are signed off in release 1.0 and, with the q_ready reset ECO, in release 1.1, the current release. Every
-measured figure in these notes comes from a release run (``make signoff`` from a clean checkout): release 1.0's (the
-release 1.0 run record) where the ECO leaves it unchanged, and release 1.1's (the release 1.1 run record) in section
-11, and each table says so. Figures read from the sign-off command's report are its own. The port slacks and clock
-arrivals of sections 3 and 4 were measured by runs/tools/integration_figures.tcl on the layout and parasitics that
-sign-off extracted, with ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10
-lists what is open.
+Both levels are signed off in release 1.0 and, with the q_ready reset ECO, in release 1.1. Release 1.2, the current
+one, adds the synchroniser hold ECO, which sign-off needed once it timed ``scan_en`` and the test-mode ``rst_n``
+(section 12). Every measured figure in these notes comes from a release run (``make signoff`` from a clean checkout):
+release 1.0's (the release 1.0 run record) where the ECOs leave it unchanged, and release 1.1's (the release 1.1 run
+record) in section 11. Section 12's come from release 1.2's sign-off runs, since no release run of 1.2 has been made.
+Each table says which. Figures read from the sign-off command's report are its own. The port slacks and clock arrivals
+of sections 3 and 4 were measured by runs/tools/integration_figures.tcl on the layout and parasitics that sign-off
+extracted, with ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what
+is open.
 
 Release 1.1 changes the acceptance decode of ``q_ready`` by a functional ECO on both released databases, so that no
 beat is accepted while the internal reset is asserted. Its release run, of commit 2b18969, passed every step, with
@@ -240,7 +242,8 @@ shift                       ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held h
 capture in test mode        ``scan_en`` = 0, ``test_mode`` = 1
 shift port delays           4.0 ns in and out on every pin
 shift slack, SS / FF        setup +4.99 ns (``svw``) and +5.03 ns (``svw_strip``), hold +0.9 ps
-                            and +2.7 ps
+                            and +2.7 ps, with ``scan_en`` held at 1 (release 1.0); section 12
+                            gives the ``scan_en`` and test-mode ``rst_n`` paths of release 1.2
 ==========================  ===================================================================
 
 The chain lengths were measured by the scan shift simulation (``make scan-shift``) of each level's handed-over
@@ -414,6 +417,10 @@ both           ``constraints/shift.sdc`` loads the ``m_*`` outputs with     4 fF
 both           ``q_ready`` during reset entry, release 1.0 only             high for about one cycle, closed by
                                                                             the release 1.1 ECO
 both           one surviving mutant (reset value of ``recent_valid``)       29 of 30 caught
+``svw_strip``  sign-off of the release 1.2 database                         not run yet
+both           release 1.2 under the release bars, and its release run      not run yet
+both           the ECO's test-mode leg, not proved (equivalence holds       by construction only
+               ``test_mode`` at 0)
 =============  ===========================================================  =====================================
 
 In release 1.0 ``q_ready`` can be high for about one cycle after ``rst_n`` falls, while the internal reset is
@@ -504,3 +511,34 @@ Arc                            ``svw`` slow     ``svw`` fast     ``svw_strip``  
 ``clk`` to ``q_ready``, 1.1    715.8 to 734.4   426.0 to 442.9   754.6 to 762.9   433.6 to 449.3
 =============================  ===============  ===============  ===============  ===============
 
+
+12. Release 1.2 ECO
+===================
+
+The ECO adds one ``AO21x1_ASAP7_75t_L`` (``eco_sync_leg_gate``), one ``AND2x2_ASAP7_75t_L``
+(``eco_sync_leg_enable``) and one ``HB4xp67_ASAP7_75t_L`` (``eco_sync_leg_delay``) beside the first reset
+synchroniser stage in each level, in sites of fill cells. The AO21 drives the stage's data pin with ``rst_n`` directly
+while ``test_mode`` is low, and with ``rst_n`` ANDed with ``test_mode`` and delayed while it is high, so the logic is
+unchanged. No other cell is added, moved, resized or removed, the clock tree's cells are unchanged, and three and six
+nets are rerouted besides the three new ones. Ports, pins and outline are those of release 1.0.
+
+The test-mode paths from ``scan_en`` and ``rst_n`` of the base outline are given below, in ps, in the shift mode, from
+sign-off's run with ``--record`` on its release 1.2 database, read by runs/tools/integration_figures.tcl. Each is the
+worst path from the pin. The strip revision's release 1.2 database had not been signed off when these notes were
+written (section 10).
+
+.. run: release 1.2 ECO of the base outline, sign-off with --record at 442f415
+
+==================================  ==========  ==========
+Path                                SS          FF
+==================================  ==========  ==========
+``scan_en``, setup                  +5314.6     +5593.9
+``scan_en``, hold                   +173.2      +94.6
+``rst_n``, setup                    +1665.2     +1797.2
+``rst_n``, hold                     +71.2       +30.9
+==================================  ==========  ==========
+
+The functional bound of ``rst_n`` (one period from the pin to the first synchroniser stage, counting the 400 ps outside
+delay from the register mean) now passes through the AO21, and is +16.0 ps at SS in the base outline, against +38.2
+ps in release 1.1. The Liberty views model the functional mode only, so they hold no arc from ``scan_en``,
+``test_mode`` or the test-mode ``rst_n``. The top times those from the netlist, the SPEF and ``svw_shift.sdc``.

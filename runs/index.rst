@@ -42,6 +42,9 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 24     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
 25     svw, release 1.1, 2b18969   sign-off      +3.9       0          +0.2       0         0      11,891      release 1.1 record
 26     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
+27     svw, 1.1, test-mode timing  sign-off      +3.9       0          -29.3      0         n/a    11,891      synchroniser hold ECO record
+28     svw_strip, 1.1, same        sign-off      +0.4       0          -22.3      0         n/a    11,947      synchroniser hold ECO record
+29     svw, 1.2 ECO, 442f415       sign-off      n/a        0          n/a        0         n/a    n/a         synchroniser hold ECO record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -79,3 +82,10 @@ Rows 25 and 26 are the same figures in the third release run of 1.1, one ``make 
 commit 2b18969, which passed all 24 steps; its record is commit 80f6fa9. Its ECO databases were again bit for bit
 those of rows 19 and 20, and all 55 recorded release 1.0 files equalled the release 1.0 record by their bytes (release
 1.1 record, sections 1 and 2). Release 1.1 is signed off with this run.
+
+Rows 27 and 28 are sign-off's timing checks alone (``--only timing``) on the release 1.1 databases, rebuilt bit for
+bit, with the constraints that time ``scan_en`` and the test-mode ``rst_n``. Their hold column is the worst hold at FF
+in any mode, here the shift mode's path into the first synchroniser stage. Row 29 is sign-off's own figures on the base
+outline's synchroniser hold ECO database, from its run with ``--record``. The strip revision's ECO database had not
+been signed off when this table was written, and no release run of 1.2 has been made (synchroniser hold ECO record,
+sections 5 and 7).

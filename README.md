@@ -18,20 +18,31 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
-**Release 1.1 is signed off.** It is release 1.0 with the q_ready reset ECO on both levels: `q_ready` is low at every
-edge at which the internal reset is asserted (Banderole-SVW interface specification, section 10). It was built from
-commit 2b18969 by one clean `make signoff` in a fresh clone with an empty build folder, which passed all 24 steps in
-3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table). Its record is commit 80f6fa9, and this README,
-which names it, is tagged v1.1 where the release was made. That run rebuilt both release 1.0 levels, whose 55 recorded
-files equalled the release 1.0 hash record by their bytes, and applied the ECO (eco/ patches on a copy under
-build/patched, and flow/lib/eco_ready.tcl: one AND2 in a fill site, no cell moved, removed or resized, five nets
-rerouted), and **both ECO levels ended SIGNOFF PASS under the release bars** (signoff/svw_ready.toml and
-signoff/svw_strip_ready.toml: 30 checks passed each; antenna, rebuilt, levels and faults not applicable; the record
-check finding every figure equal to runs/signoff.csv), with the ECO databases bit for bit the trial's. Two earlier
-release runs each failed one own step: the first, of commit d70e666, `compare-pins-lef-bad`, which read a view that
-the run no longer wrote; the second, of commit c19be9a, `release-hashes`, on a third form of the base outline's global
-route database, whose DEF and route guides equal the recorded forms'. The check now compares that database by its DEF
-and route guides when its bytes match no recorded form, with a broken twin (`release-hashes-grt-bad`).
+**Release 1.2 is not signed off yet.** It is release 1.1 with the synchroniser hold ECO on both levels, and the first
+release that sign-off times with `scan_en` and the test-mode `rst_n` as inputs: the shift mode holds only `test_mode`,
+so `scan_en` is timed there, setup and hold, from its 4.0 ns maximum and 0 minimum outside delays, and `rst_n` is timed
+as a synchronous input, as the interface specification (sections 3.2 and 10) gives them. Under these constraints the
+release 1.1 databases missed hold on one path in each level, from `rst_n` into the first synchroniser stage (-38.8 ps
+at SS and -29.3 ps at FF in svw, -31.4 and -22.3 ps in svw_strip), and met every other timing check. A delay on that
+path cannot meet it, because the functional one-period bound on the same path leaves less than the miss at SS, so the
+ECO (flow/lib/eco_sync.tcl) gives the stage an AO21 that takes `rst_n` directly while `test_mode` is low and, through
+an AND2 with `test_mode` and one delay cell, while it is high: three cells in fill sites, no cell moved, removed or
+resized, three and six nets rerouted, the route clean. In the base outline's sign-off run with `--record`
+(signoff/svw_sync.toml) every timing check passed, with the hold from `rst_n` into the first stage at +71.2 ps at SS
+and +30.9 ps at FF, the `scan_en` paths at +173.2 and +94.6 ps of hold, and the functional `rst_n` bound at +16.0 ps
+at SS. That run had not ended when this README was written, and the strip revision's ECO database had not been signed off. The configuration and scripts of these runs are commit
+442f415 (Run record: synchroniser hold ECO, runs 27 to 29 of the runs table). Their databases were built by `make` in
+one build folder from the flow that release 1.1 used: the release 1.0 and 1.1 databases came out bit for bit as
+recorded (ECO databases 54b538e89252 and 7ebc2cc89b1a for 1.0, a71ce483d1e4 and ff6f43dab616 for 1.1). No release run
+of 1.2 has been made.
+
+**Release 1.1 is signed off** under the constraints of its day. It is release 1.0 with the q_ready reset ECO on both
+levels: `q_ready` is low at every edge at which the internal reset is asserted (Banderole-SVW interface specification,
+section 10). It was built from commit 2b18969 by one clean `make signoff` in a fresh clone with an empty build folder,
+which passed all 24 steps in 3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table). Its record is
+commit 80f6fa9, and the README that names it is tagged v1.1. Both ECO levels ended SIGNOFF PASS under the release bars
+(signoff/svw_ready.toml and signoff/svw_strip_ready.toml). With the release 1.2 constraints those databases miss the
+hold above, so those two configurations now fail their slack check.
 
 The table gives release 1.1's figures, from its release run (commit 2b18969) and its sign-off of the ECO levels.
 Release 1.0's are in its run record.
@@ -92,7 +103,11 @@ sign-off configurations of both ECO levels with their recorded figures, and `mak
 compare its databases with the release 1.0 hash record and apply the ECO, whose release run passed every step. With
 it, release 1.0's fault against the requirements is closed: there `q_ready` could be high for about one cycle after
 `rst_n` fell while the internal reset was already asserted; reset_ready fails on the 1.0 RTL and passes on the patched
-copy and on both ECO netlists in sign-off's gate-level runs.
+copy and on both ECO netlists in sign-off's gate-level runs. For release 1.2: `scan_en` and the test-mode `rst_n`
+timed in sign-off, setup and hold at SS, TT and FF in both levels, as the constraints' comments, the plan (section 4)
+and the interface specification (sections 3.2 and 10) now say; the synchroniser hold ECO that mends the one path they
+found missing hold, with its own sign-off configurations, and `make signoff` extended to apply it. Its sign-off is
+open below.
 
 Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
 nets; a level now routes in 22 minutes and 20 GB instead of 3 h 54 min and 35 GB, so the two levels route side by
@@ -100,9 +115,23 @@ side), port-register skew (82.2 ps in the second run, now 42.5 and 40.6 ps, by f
 ECO stage's route (8 minutes to 0 violations), pin slew and the `scan_out` port buffers (ECO stage), and for the strip
 revision DRC, register correspondence, clock-pin slew and hold, which had stood at the first run.
 
-Open, each with its figure from a release run (release 1.0's where the release 1.1 ECO left it unchanged). None is
-changed in release 1.0 or 1.1, since each would move the released databases. A change that does lands only with its
-own run record and a new release number, and this README then names the release whose figures it shows.
+Open, each with its figure from a release run (release 1.0's where the ECOs left it unchanged) or, for release 1.2,
+from its sign-off runs. None is changed in release 1.0, 1.1 or 1.2, since each would move the released databases. A
+change that does lands only with its own run record and a new release number, and this README then names the release
+whose figures it shows.
+
+- Release 1.2 is not signed off. The strip revision's ECO database is routed clean but was not signed off in the
+  session that built it, neither level has had its sign-off run under the release bars (`make signoff-level`), the
+  project's own checks that follow the sign-off in `make signoff` were not run on the release 1.2 databases, and no
+  release run (one clean `make signoff` in a fresh clone) has been made.
+- The ECO's test-mode leg is not proved: equivalence holds `test_mode` at 0, where the AO21 passes `rst_n` directly.
+  That the delayed leg also carries `rst_n` rests on the ECO script's connections and on the sign-off's gate-level
+  runs of the bench, which do not observe the first synchroniser stage in test mode.
+- The functional one-period bound of `rst_n` now passes through the AO21, at +16.0 ps at SS (+38.2 and +30.3 ps in
+  release 1.1).
+- flow/lib/eco_sync.tcl repeats about 40 lines of flow/lib/eco_ready.tcl (the search for wires that cross a new
+  cell, and the reroute list) and 9 of flow/lib/eco.tcl, and its make rule and the own-check targets in eco/sync.mk
+  repeat the shape of release 1.1's, because those are frozen with their releases (`duplicates --change`).
 
 - The global route stage's database is not rebuilt bit for bit. Five builds of release 1.0 gave three forms of the
   base outline's (95,160,307, 95,160,319 and 95,160,363 bytes, the second in three builds) and two of the strip
