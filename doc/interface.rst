@@ -361,8 +361,8 @@ at row {tag, row}[12:6] and column {tag, row}[5:0], where {tag, row} is the node
 
 A touch-drain packet holds ``q_ready`` low from its acceptance. When every accepted beat has returned its result, the
 block reads each of the 512 touch rows in order (bank 0 row 0 first, bank 3 row 127 last), sends it north as a touch
-row (``m_req_kind`` 1, ``m_req_addr`` = {bank, row} in bits [8:0], ``m_req_data`` the 64 bits) and clears it. Rows
-leave at most one every two cycles, so a drain holds ``q_ready`` low for at least 1,024 cycles. The last row carries
+row (``m_req_kind`` 1, ``m_req_addr`` = {bank, row} in bits [8:0], ``m_req_data`` the 64 bits) and clears it. Row n
+is first presented at least 2n cycles after row 0, so a drain holds ``q_ready`` low for at least 1,024 cycles. The last row carries
 ``m_req_last``. ``q_ready`` is high again from the edge after the one at which the last row is taken, unless another
 condition of section 4.1 holds it low. Every touch set by a beat accepted before the drain packet is in that drain,
 and every touch of a later beat is in the next one, so no touch is lost or reported twice.
@@ -410,7 +410,9 @@ The sweep clears one touch row in every cycle from R + 2, so the 128 rows take `
 ``m_fill_credit`` pulses follow the sweep, at edges R + 131 to R + 134 (T + 130 to T + 133 in test mode, with T as
 defined below). The fabric must count ``m_fill_credit`` pulses from the 128th cycle after ``rst_n`` rises at the
 latest. No beat accepted before a reset returns a result after it. A level-1 write accepted at the edge before edge 1
-may or may not take effect, and one accepted earlier takes effect. After reset, ``r_active``, ``r_resident`` and
+may or may not take effect, and one accepted earlier takes effect. In test mode, where the internal reset acts from
+edge 1, a level-1 write accepted at edge -2 may or may not take effect, one accepted at edge -1 or 0 does not, and
+one accepted earlier does. After reset, ``r_active``, ``r_resident`` and
 ``r_retry`` are 0 until the first result beat, and ``m_req_kind`` and ``m_req_last`` are 0 until the first request.
 
 In test mode (``test_mode`` high, ``scan_en`` low) the synchroniser is bypassed, so the internal reset equals
