@@ -59,3 +59,33 @@ svw_strip_ready,setup_slack_ns,0.000385
 svw_strip_ready,synth_cells,73303
 svw_strip_ready,timed_endpoints,53609
 svw_strip_ready,wire_length_um,593255
+svw_strip_sync,bench_latency_cycles,12
+svw_strip_sync,bench_steps_per_cycle,4
+svw_strip_sync,cell_area_um2,11947.1
+svw_strip_sync,core_area_um2,34756.4
+svw_strip_sync,die_area_um2,35569.4
+svw_strip_sync,excepted_endpoints,6
+svw_strip_sync,exceptions,5
+svw_strip_sync,hold_slack_ns,0.002694
+svw_strip_sync,max_delays_ns,0.8888
+svw_strip_sync,period_ns,0.8888
+svw_strip_sync,power_mw,112.129
+svw_strip_sync,setup_slack_ns,0.000385
+svw_strip_sync,synth_cells,73303
+svw_strip_sync,timed_endpoints,66153
+svw_strip_sync,wire_length_um,593301
+svw_sync,bench_latency_cycles,12
+svw_sync,bench_steps_per_cycle,4
+svw_sync,cell_area_um2,11890.8
+svw_sync,core_area_um2,39032.4
+svw_sync,die_area_um2,39890.9
+svw_sync,excepted_endpoints,6
+svw_sync,exceptions,5
+svw_sync,hold_slack_ns,0.000209
+svw_sync,max_delays_ns,0.8888
+svw_sync,period_ns,0.8888
+svw_sync,power_mw,112.885
+svw_sync,setup_slack_ns,0.003939
+svw_sync,synth_cells,73303
+svw_sync,timed_endpoints,66153
+svw_sync,wire_length_um,591045

@@ -90,10 +90,11 @@ reason = "hold ECO of release 1.2: an AO21 gives the first synchroniser stage a 
 # ----------------------------------------------------------------------------
 # Set from the change: the ECO script adds one AO21, one AND2 and one delay
 # cell in sites of fill cells, which [frozen] does not count as start cells,
-# moves and resizes nothing, and reroutes the rst_n data net, both test_mode
-# select nets and the wires that crossed the new sites on M1 and M2 (six
-# nets in the ECO run of the synchroniser hold ECO record, besides the
-# three new nets).
+# moves and resizes nothing, and routes the three new nets and again the
+# rst_n data net, both test_mode select nets and the wires that crossed
+# the new sites on M1 and M2: nine nets in the ECO run of the synchroniser
+# hold ECO record, six of them besides the new ones. nets_rerouted counts
+# every net whose wires changed, the new ones too.
 
 [[goal]]
 figure = "cells_added"
@@ -113,4 +114,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 6
+max    = 9
