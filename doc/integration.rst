@@ -21,14 +21,15 @@ the current stepping. The strip revision (level ``svw_strip``) is 21.06 um short
 a full-width strip of the north edge in the next stepping. Both have the top cell ``svw`` and the same ports.
 
 Both levels are signed off in release 1.0 and, with the q_ready reset ECO, in release 1.1. Release 1.2, the current
-one, adds the synchroniser hold ECO, which sign-off needed once it timed ``scan_en`` and the test-mode ``rst_n``
-(section 12). Every measured figure in these notes comes from a release run (``make signoff`` from a clean checkout):
-release 1.0's (the release 1.0 run record) where the ECOs leave it unchanged, and release 1.1's (the release 1.1 run
-record) in section 11. Section 12's come from release 1.2's sign-off runs, since no release run of 1.2 has been made.
-Each table says which. Figures read from the sign-off command's report are its own. The port slacks and clock arrivals
-of sections 3 and 4 were measured by runs/tools/integration_figures.tcl on the layout and parasitics that sign-off
-extracted, with ``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what
-is open.
+one, adds the synchroniser hold ECO that sign-off needed once it timed ``scan_en`` and the test-mode ``rst_n``
+(section 12). Both of its levels pass every check of the sign-off command under the release bars, but release 1.2 is
+not signed off, since no release run of it has been made (section 10). The measured figures in these notes come from a
+release run (``make signoff`` from a clean checkout), release 1.0's (the release 1.0 run record) where the ECOs leave
+them unchanged and release 1.1's (the release 1.1 run record) in section 11, and, in sections 5 and 12, from release
+1.2's sign-off runs under the release bars (Run record: synchroniser hold ECO). Each table says which. Figures read
+from the sign-off command's report are its own. The port slacks and clock arrivals of sections 3 and 4 were measured
+by runs/tools/integration_figures.tcl on the layout and parasitics that sign-off extracted, with
+``constraints/func.sdc`` and one corner loaded a session, as sign-off times it. Section 10 lists what is open.
 
 Release 1.1 changes the acceptance decode of ``q_ready`` by a functional ECO on both released databases, so that no
 beat is accepted while the internal reset is asserted. Its release run, of commit 2b18969, passed every step, with
@@ -229,7 +230,7 @@ All 12,429 flops are scan flops (SDFH) on eight chains, from ``scan_in[i]`` to `
 and a chain of odd length delivers the inverse of its input. The clock gates are ICG cells whose SE pin is driven by
 ``scan_en``, which lets the gated registers shift. The chains and the test pins are given below.
 
-.. run: release run
+.. run: release run of 1.0 (chains), release-bar sign-off of 1.2 at e3b44e0 (shift slack)
 
 ==========================  ===================================================================
 Item                        Value
@@ -241,9 +242,9 @@ functional mode             ``scan_en`` = 0, ``test_mode`` = 0
 shift                       ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high
 capture in test mode        ``scan_en`` = 0, ``test_mode`` = 1
 shift port delays           4.0 ns in and out on every pin
-shift slack, SS / FF        setup +4.99 ns (``svw``) and +5.03 ns (``svw_strip``), hold +0.9 ps
-                            and +2.7 ps, with ``scan_en`` held at 1 (release 1.0); section 12
-                            gives the ``scan_en`` and test-mode ``rst_n`` paths of release 1.2
+shift slack, SS / FF        setup +1.67 ns (``svw``) and +1.72 ns (``svw_strip``), ``rst_n`` to
+                            ``q_ready``; hold +0.2 ps and +2.7 ps (release 1.2); section 12
+                            gives the ``scan_en`` and test-mode ``rst_n`` paths
 ==========================  ===================================================================
 
 The chain lengths were measured by the scan shift simulation (``make scan-shift``) of each level's handed-over
@@ -417,8 +418,9 @@ both           ``constraints/shift.sdc`` loads the ``m_*`` outputs with     4 fF
 both           ``q_ready`` during reset entry, release 1.0 only             high for about one cycle, closed by
                                                                             the release 1.1 ECO
 both           one surviving mutant (reset value of ``recent_valid``)       29 of 30 caught
-``svw_strip``  sign-off of the release 1.2 database                         not run yet
-both           release 1.2 under the release bars, and its release run      not run yet
+both           release 1.2's release run (one clean ``make signoff``)       not made; both levels pass under the
+                                                                            release bars on one build
+both           the functional ``rst_n`` bound through the release 1.2 ECO   +16.0 ps and +7.0 ps at SS (section 12)
 both           the ECO's test-mode leg, not proved (equivalence holds       by construction only
                ``test_mode`` at 0)
 =============  ===========================================================  =====================================
@@ -522,23 +524,30 @@ while ``test_mode`` is low, and with ``rst_n`` ANDed with ``test_mode`` and dela
 unchanged. No other cell is added, moved, resized or removed, the clock tree's cells are unchanged, and three and six
 nets are rerouted besides the three new ones. Ports, pins and outline are those of release 1.0.
 
-The test-mode paths from ``scan_en`` and ``rst_n`` of the base outline are given below, in ps, in the shift mode, from
-sign-off's run with ``--record`` on its release 1.2 database, read by runs/tools/integration_figures.tcl. Each is the
-worst path from the pin. The strip revision's release 1.2 database had not been signed off when these notes were
-written (section 10).
+The test-mode paths from ``scan_en`` and ``rst_n`` of both levels are given below, in ps, in the shift mode, read by
+runs/tools/integration_figures.tcl on the layout and parasitics of sign-off's release-bar run of each release 1.2
+level at commit e3b44e0 (Run record: synchroniser hold ECO, section 5). Each is the worst path from the pin.
 
-.. run: release 1.2 ECO of the base outline, sign-off with --record at 442f415
+.. run: release 1.2, release-bar sign-off at e3b44e0
 
-==================================  ==========  ==========
-Path                                SS          FF
-==================================  ==========  ==========
-``scan_en``, setup                  +5314.6     +5593.9
-``scan_en``, hold                   +173.2      +94.6
-``rst_n``, setup                    +1665.2     +1797.2
-``rst_n``, hold                     +71.2       +30.9
-==================================  ==========  ==========
+==================================  ==========  ==========  ================  ================
+Path                                ``svw`` SS  ``svw`` FF  ``svw_strip`` SS  ``svw_strip`` FF
+==================================  ==========  ==========  ================  ================
+``scan_en``, setup                  +5314.6     +5593.9     +5280.5           +5565.4
+``scan_en``, hold                   +173.2      +94.6       +129.2            +65.4
+``rst_n``, setup (``q_ready``)      +1665.2     +1797.2     +1717.1           +1818.8
+``rst_n``, hold (first stage)       +71.2       +30.9       +73.7             +38.1
+==================================  ==========  ==========  ================  ================
 
 The functional bound of ``rst_n`` (one period from the pin to the first synchroniser stage, counting the 400 ps outside
-delay from the register mean) now passes through the AO21, and is +16.0 ps at SS in the base outline, against +38.2
-ps in release 1.1. The Liberty views model the functional mode only, so they hold no arc from ``scan_en``,
-``test_mode`` or the test-mode ``rst_n``. The top times those from the netlist, the SPEF and ``svw_shift.sdc``.
+delay from the register mean) now passes through the AO21. At SS it is +16.0 ps in the base outline and +7.0 ps in the
+strip revision, against +38.2 and +30.3 ps in release 1.1. The reset term's paths to ``q_ready`` (section 11) moved
+by up to 0.5 ps, which was not traced to a net: setup at SS +91.9 and +188.0 ps (+92.1 and +188.5 in release 1.1),
+hold at FF +168.1 and +123.6 ps (+168.0 and +123.6). Every other port group of sections 3.1 and 11 is unchanged.
+
+The Liberty views model the functional mode only, so they hold no arc from ``scan_en``, ``test_mode`` or the
+test-mode ``rst_n``. The top times those from the netlist, the SPEF and ``svw_shift.sdc``. Read by
+runs/tools/model_arcs.py on the views that ``make handoff-sync`` wrote from the release 1.2 databases, in the build of
+the sign-off runs, the strip revision's arcs are those of release 1.1 (sections 3.2 and 11). In the base outline three
+input hold values moved: ``q_*`` hold at most 304.6 ps (slow) and 180.8 ps (fast), and ``scan_in`` hold at most
+170.2 ps (fast), against 304.5, 180.7 and 169.4 ps; every other arc is that of release 1.1.

@@ -44,7 +44,10 @@ No.    Run                         Stage         WNS (ps)   TNS (ns)   Hold (ps)
 26     svw_strip, release 1.1      sign-off      +0.4       0          +2.7       0         0      11,947      release 1.1 record
 27     svw, 1.1, test-mode timing  sign-off      +3.9       0          -29.3      0         n/a    11,891      synchroniser hold ECO record
 28     svw_strip, 1.1, same        sign-off      +0.4       0          -22.3      0         n/a    11,947      synchroniser hold ECO record
-29     svw, 1.2 ECO, 442f415       sign-off      n/a        0          n/a        0         n/a    n/a         synchroniser hold ECO record
+29     svw, 1.2 ECO, dde0570       sign-off      +3.9       0          +0.2       0         0      11,891      synchroniser hold ECO record
+30     svw_strip, 1.2 ECO          sign-off      +0.4       0          +2.7       0         0      11,947      synchroniser hold ECO record
+31     svw, 1.2, release bars      sign-off      +3.9       0          +0.2       0         0      11,891      synchroniser hold ECO record
+32     svw_strip, 1.2, same        sign-off      +0.4       0          +2.7       0         0      11,947      synchroniser hold ECO record
 =====  ==========================  ============  =========  =========  =========  ========  =====  ==========  ==============================
 
 Rows 7 and 8 are sign-off's own figures on the routed databases, with extracted parasitics, one corner a session. Their
@@ -85,7 +88,10 @@ those of rows 19 and 20, and all 55 recorded release 1.0 files equalled the rele
 
 Rows 27 and 28 are sign-off's timing checks alone (``--only timing``) on the release 1.1 databases, rebuilt bit for
 bit, with the constraints that time ``scan_en`` and the test-mode ``rst_n``. Their hold column is the worst hold at FF
-in any mode, here the shift mode's path into the first synchroniser stage. Row 29 is sign-off's own figures on the base
-outline's synchroniser hold ECO database, from its run with ``--record``. The strip revision's ECO database had not
-been signed off when this table was written, and no release run of 1.2 has been made (synchroniser hold ECO record,
-sections 5 and 7).
+in any mode, here the shift mode's path into the first synchroniser stage. Rows 29 and 30 are sign-off's own figures
+on the synchroniser hold ECO databases, from its runs with ``--record``, which wrote their rows of runs/signoff.csv;
+both failed only the reroute goal, set too low (synchroniser hold ECO record, section 5). Rows 31 and 32 are the same
+figures under the release bars (``make signoff-level``) on the same databases, with the configurations of commit
+e3b44e0. They are not a release run: the release run of 1.2 was stopped after 2 h 44 min, and release 1.2 is not
+signed off (synchroniser hold ECO record, section 7). In rows 29 to 32 the hold column is again the worst hold at FF
+in any mode.

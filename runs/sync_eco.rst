@@ -131,53 +131,107 @@ ECO stage, start of script to GDS (UTC)        15:34:41 to 16:16:11          15:
 5. Sign-off
 ===========
 
-``make signoff-record LEVEL=svw_sync`` ran ``signoff run signoff/svw_sync.toml --record`` on the base outline's
-release 1.2 database. Its verdict and checks:
+``make signoff-record LEVEL=svw_sync`` and ``make signoff-record LEVEL=svw_strip_sync`` ran ``signoff run --record``
+on the two release 1.2 databases of section 4, side by side at 8 threads each, from 17:29 UTC to 18:31 (base outline)
+and 18:27 (strip revision), with the configurations of commit dde0570. Each wrote its 15 figures to runs/signoff.csv.
+Both ended SIGNOFF FAIL on one item of one check, the reroute goal:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 135 s
-   PASS  design       14 of 14 items passed, 140 s
-   PASS  placement    4 of 4 items passed, 155 s
-   PASS  structure    7 of 7 items passed, 164 s
-   PASS  grid         7 of 7 items passed, 174 s
-   PASS  equiv        6 of 6 items passed, 368 s
-   PASS  parasitics   3 of 3 items passed, 402 s
-   PASS  electrical   19 of 19 items passed, 404 s
-   PASS  slack        36 of 36 items passed, 428 s
-   PASS  corners      11 of 11 items passed, 430 s
-   PASS  crossings    5 of 5 items passed, 480 s
-   PASS  bench        15 of 15 items passed, 493 s
-   PASS  frozen       6 of 6 items passed, 580 s
-   PASS  lvs          7 of 7 items passed, 796 s
-   PASS  macros       15 of 15 items passed, 1002 s
-   PASS  coverage     3 of 3 items passed, 1104 s
-   PASS  power        3 of 3 items passed, 1175 s
-   (the run had not ended when this record was written)
+   svw_sync        FAIL  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 6 (at most 3)
+   svw_strip_sync  FAIL  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 9 (at most 6)
 
-The strip revision's ECO database was routed clean at 16:23:31 UTC, but its sign-off had not finished when this record was
-written, and neither level has had its run under the release bars (``make signoff-level``), so release 1.2 is not
-signed off.
+The goals had been set from the nets that the ECO reroutes besides the three new ones, while the figure counts every
+net whose wires changed, the new ones too; the ECO runs list 6 and 9 nets to reroute (``FLW-0978``). The goals are now
+6 and 9 (commit e3b44e0), and ``signoff run --only goals,frozen,size,bench`` on the same databases then passed
+``nets_rerouted`` on both levels. That partial run measures no die area, so the goals check itself ended ERROR there
+on ``die_area_um2``; the goals are judged in full in the release-bar runs below. Every other check of both record
+runs passed:
+
+==========================  =====================  ===================================
+Check                       ``svw_sync``           ``svw_strip_sync``
+==========================  =====================  ===================================
+lock, size, design          pass                   pass
+placement, structure, grid  pass                   pass
+equiv, rtl                  pass                   pass
+parasitics, electrical      pass                   pass
+slack                       36 of 36               36 of 36
+corners, clocks, sdc        pass                   pass
+constrained, exceptions     pass                   pass
+crossings, frozen           pass                   pass
+bench, gatesim, coverage    pass                   pass
+mutants                     pass                   pass
+lvs, drc, routing, macros   pass                   pass
+power, ir                   pass                   pass
+rebuilt, antenna, levels,   not applicable         not applicable
+faults, record
+==========================  =====================  ===================================
+
+With the goals set, ``make signoff-level LEVEL=svw_sync`` and ``make signoff-level LEVEL=svw_strip_sync`` ran
+``signoff run --release`` on the same databases, side by side at 8 threads each, from 21:16 UTC to 21:58 and 21:56,
+with the configurations and runs/signoff.csv of commit e3b44e0. Under the release bars nothing may be open, and the
+record check compares the main figures with runs/signoff.csv. Both ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS svw_sync: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS svw_strip_sync: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=====================================  ==============================  ==============================
+Figure                                 ``svw_sync``                    ``svw_strip_sync``
+=====================================  ==============================  ==============================
+setup at SS, hold at FF, every mode    +3.9 ps, +0.2 ps                +0.4 ps, +2.7 ps
+shift mode, worst setup at SS          +1.67 ns (``rst_n`` to          +1.72 ns
+                                       ``q_ready``)
+timed endpoints, exceptions            66,153, 5                       66,153, 5
+port-register skew at SS, functional   42.4 ps (at most 44.4)          40.6 ps
+port-register skew at SS, shift        67.1 ps (at most 500), over     85.5 ps
+                                       all 12,429 registers
+clock-pin slew at TT                   50.1 ps (at most 60)            45.3 ps
+pin slew at SS                         199.9 ps (at most 200)          198.6 ps
+DRC beyond a stock block, IR drop      0, 2.16%                        0, 2.20%
+power at the workload, TT              112.9 mW                        112.1 mW
+ECO: cells added, removed, moved,      3, 0, 0, 0 (goals 3, 0, 0, 0)   3, 0, 0, 0 (goals 3, 0, 0, 0)
+resized
+ECO: nets rerouted                     6 (goal at most 6)              9 (goal at most 9)
+mutants, all and control               29 of 30, 20 of 20              29 of 30, 20 of 20
+record check                           15 figures within 2%            15 figures within 2%
+=====================================  ==============================  ==============================
+
+Read item by item from the two runs' report.json files, every item of each release-bar run equals that of its record
+run, apart from the folder names in two items, the reroute goal and the record check, which the record runs did not
+judge; among the figures only the RTL simulation's wall time differs. Equivalence was proved with ``scan_en`` and
+``test_mode`` at 0. The timed endpoints rose from release 1.1's 53,609 to 66,153, since the shift mode now times the
+``scan_en`` paths to the scan flops and clock gates, and the exceptions fell from 8 to 5.
 
 6. Slack of the test-mode paths
 ===============================
 
-The test-mode paths of the base outline after the ECO, in ps, from runs/tools/integration_figures.tcl on the layout
-and parasitics of the run of section 5, against the same paths on release 1.1 (section 3):
+The test-mode paths of both levels before and after the ECO are given below, in ps, each the worst path from the pin,
+read by runs/tools/integration_figures.tcl in the shift mode, one corner a session. The release 1.1 columns are those
+of section 3. The release 1.2 columns are read on the layout and parasitics of the release-bar runs of section 5; the
+record runs gave the same figures.
 
-================================  ==========  ==========  ==========  ==========
-Path                              1.1, SS     1.2, SS     1.1, FF     1.2, FF
-================================  ==========  ==========  ==========  ==========
-``scan_en``, setup                +5314.6     +5314.6     +5593.9     +5593.9
-``scan_en``, hold                 +173.2      +173.2      +94.6       +94.6
-``rst_n``, setup                  +1666.4     +1665.2     +1797.9     +1797.2
-``rst_n``, hold                   -38.8       +71.2       -29.3       +30.9
-================================  ==========  ==========  ==========  ==========
+================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Path                              ``svw``     ``svw``     ``svw``     ``svw``     strip       strip       strip       strip
+                                  1.1, SS     1.2, SS     1.1, FF     1.2, FF     1.1, SS     1.2, SS     1.1, FF     1.2, FF
+================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+``scan_en``, setup                +5314.6     +5314.6     +5593.9     +5593.9     +5280.5     +5280.5     +5565.4     +5565.4
+``scan_en``, hold                 +173.2      +173.2      +94.6       +94.6       +129.2      +129.2      +65.4       +65.4
+``rst_n``, setup (``q_ready``)    +1666.4     +1665.2     +1797.9     +1797.2     +1721.2     +1717.1     +1822.1     +1818.8
+``rst_n``, hold (first stage)     -38.8       +71.2       -29.3       +30.9       -31.4       +73.7       -22.3       +38.1
+================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The report lines of the ``rst_n`` hold path into the first stage after the ECO, at FF:
+The functional one-period bound of ``rst_n`` into the first stage, read the same way in the functional mode, now
+passes through the AO21: at SS it is +16.0 ps in the base outline and +7.0 ps in the strip revision, against +38.2 and
++30.3 ps in release 1.1. Both levels meet it, the strip revision with little margin. The reset term's paths to
+``q_ready`` moved by up to 0.5 ps (setup at SS +91.9 and +188.0 ps, against +92.1 and +188.5; hold at FF +168.1 and
++123.6 ps, against +168.0 and +123.6), which was not traced to a net, and every other port group's worst path at SS
+and FF is that of release 1.1.
+
+The report lines of the base outline's ``rst_n`` hold path into the first stage after the ECO, at FF:
 
 .. code-block:: text
 
@@ -199,21 +253,60 @@ The report lines of the ``rst_n`` hold path into the first stage after the ECO, 
                            -274.94   data arrival time
                              30.86   slack (MET)
 
-7. What was run and what was not
+7. Release run
+==============
+
+A release run of 1.2, one ``make signoff`` in a fresh clone of commit e3b44e0 with ``build/`` a link to a new, empty
+folder, started at 18:31:30 UTC. It was stopped by hand at 21:15:56, 2 h 44 min in, while the strip revision's
+release 1.0 detailed route ran, because it could not end in the session. This machine ran each stage at about half the
+speed of the machines of the release 1.0 and 1.1 runs, as the stage times below show against the release 1.0 run's
+(Run record: release 1.0, section 2). At twice the 3 h 42 min of release 1.1's release run, with the release 1.2 ECO
+and its sign-off added, the whole ``make signoff`` would have taken about eight hours. Every stage
+database that it wrote equals that of the build of sections 3 to 6 (runs/tools/stage_table.py against that build),
+except the strip revision's global route database, which came out in the recorded form of the release 1.0 run
+(82f29676d2ee) where the build's had matched the record only by its DEF and route guides (section 8).
+
+The wall times, in minutes and seconds, of the base outline's stages in both runs, each with the other level's stage
+beside it where the release 1.0 run had one:
+
+=====================  =================  =================  ======
+Stage of ``svw``       release 1.0 run    this run           ratio
+=====================  =================  =================  ======
+``1_2_yosys``          2:35               5:12               2.01
+``3_3_place_gp``       5:40               10:28              1.85
+``3_4_place_resized``  2:09               4:21               2.02
+``3_5_place_dp``       2:02               4:05               2.01
+``4_1_cts``            17:52              35:22              1.98
+``5_1_grt``            12:37              24:24              1.93
+``5_2_route``          27:19              58:07              2.13
+=====================  =================  =================  ======
+
+Release 1.2 is therefore not signed off: the requirements sign a design off on one clean ``make signoff``, and that
+run has not been made.
+
+8. What was run and what was not
 ================================
 
-Everything ran on one machine of 15 cores and 47 GB, in one build folder that started empty, with the thread counts
-that the Makefile pins. ``make`` rebuilt both release 1.0 levels and both release 1.1 ECO levels from the flow of
-commit fea191e, which this change leaves as it was: global placement from 10:44 UTC, both levels side by side to
-14:32, and the release 1.1 ECO to 15:16. ``make release-hashes`` then compared the rebuilt release 1.0 files with
-their record (section 5).
+Everything but the release run ran in one build folder that started empty, on machines of 15 cores and 47 GB, with
+the thread counts that the Makefile pins. ``make`` rebuilt both release 1.0 levels and both release 1.1 ECO
+levels from the flow of commit fea191e, which this change leaves as it was: global placement from 10:44 UTC, both
+levels side by side to 14:32, and the release 1.1 ECO to 15:16. ``make release-hashes`` on that build passed on all
+55 files: the strip revision's global route database by its DEF and route guides, the others by their bytes. The
+release 1.1 ECO databases' SHA-1 equal release 1.1's (section 3). The own checks of the ECO databases
+(``scan-shift-sync`` and ``check-targets-sync`` on both levels, ``compare-pins-sync``, ``handoff-sync`` and
+``compare-pins-lef-sync``, each with its ``-bad`` twin) passed there, beside the record runs of section 5.
 
-Not run:
+The base outline's first record run, on the second form, was stopped at the end of the session that made it, after
+its routing check; the runs of section 5 replace it. The strip revision's timing run on release 1.1 (section 3) was
+stopped after its slack check had reported, to free cores for the ECO, so its clock, constraint and exception checks
+ran only on the release 1.2 databases, where they passed in both levels (section 5).
 
-* a release run of 1.2, one clean ``make signoff`` in a fresh clone, which takes three and a half hours and did not
-  fit in the session that made these runs;
-* ``make bench-ready-v10``, ``make four-state-ready`` and ``make formal-mutant``, which read only the patched copy's
-  RTL and are unchanged by this ECO;
-* the rest of the strip revision's timing run on release 1.1 (section 3): it was stopped after its slack check had
-  reported, to free cores for the ECO, so its clock, constraint and exception checks did not finish there. The same
-  checks passed on the base outline's run and on both release 1.2 runs.
+The own steps of ``make signoff`` that read only the patched copy or the release 1.0 databases ran on the same build
+after the release run had been stopped, and each passed: ``release-hashes-bad`` and ``release-hashes-grt-bad``
+failed on their broken inputs, as they must; ``bench-ready-v10`` failed on the release 1.0 RTL with the six errors of
+release 1.1's record; ``four-state-ready`` passed and its ``-bad`` twin failed; ``formal-mutant`` proved the leaf
+unit's surviving mutant equivalent by k-induction and ``formal-mutant-bad`` failed. So every step of ``make signoff``
+has passed on one build folder, but over two sessions and by separate ``make`` calls, not as one clean run.
+
+Not run: the release run of 1.2 to its end (section 7). The ECO's test-mode leg has no proof: equivalence holds
+``test_mode`` at 0 (section 4).

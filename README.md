@@ -18,44 +18,40 @@ on the east edge. It was drawn from the ECO database of the third full run, whic
 
 ## Targets and results
 
-**Release 1.2 is not signed off yet.** It is release 1.1 with the synchroniser hold ECO on both levels, and the first
-release that sign-off times with `scan_en` and the test-mode `rst_n` as inputs: the shift mode holds only `test_mode`,
-so `scan_en` is timed there, setup and hold, from its 4.0 ns maximum and 0 minimum outside delays, and `rst_n` is timed
-as a synchronous input, as the interface specification (sections 3.2 and 10) gives them. Under these constraints the
-release 1.1 databases missed hold on one path in each level, from `rst_n` into the first synchroniser stage (-38.8 ps
-at SS and -29.3 ps at FF in svw, -31.4 and -22.3 ps in svw_strip), and met every other timing check. A delay on that
-path cannot meet it, because the functional one-period bound on the same path leaves less than the miss at SS, so the
-ECO (flow/lib/eco_sync.tcl) gives the stage an AO21 that takes `rst_n` directly while `test_mode` is low and, through
-an AND2 with `test_mode` and one delay cell, while it is high: three cells in fill sites, no cell moved, removed or
-resized, three and six nets rerouted, the route clean. In the base outline's sign-off run with `--record`
-(signoff/svw_sync.toml) every timing check passed, with the hold from `rst_n` into the first stage at +71.2 ps at SS
-and +30.9 ps at FF, the `scan_en` paths at +173.2 and +94.6 ps of hold, and the functional `rst_n` bound at +16.0 ps
-at SS. That run had not ended when this README was written, and the strip revision's ECO database had not been signed off. The configuration and scripts of these runs are commit
-442f415 (Run record: synchroniser hold ECO, runs 27 to 29 of the runs table). Their databases were built by `make` in
-one build folder from the flow that release 1.1 used: the release 1.0 and 1.1 databases came out bit for bit as
-recorded (ECO databases 54b538e89252 and 7ebc2cc89b1a for 1.0, a71ce483d1e4 and ff6f43dab616 for 1.1). No release run
-of 1.2 has been made.
+**Release 1.2 is not signed off.** Both of its levels pass every check of the sign-off command under the release bars,
+but the clean `make signoff` that signs a release off has not been made. Release 1.2 is release 1.1 with the
+synchroniser hold ECO on both levels, and the first release that sign-off times with `scan_en` and the test-mode
+`rst_n` as inputs: the shift mode holds only `test_mode`, so `scan_en` is timed there, setup and hold, from its 4.0 ns
+maximum and 0 minimum outside delays, and `rst_n` is timed as a synchronous input, as the interface specification
+(sections 3.2 and 10) gives them. Under these constraints the release 1.1 databases missed hold on one path in each
+level, from `rst_n` into the first synchroniser stage (-38.8 ps at SS and -29.3 ps at FF in svw, -31.4 and -22.3 ps
+in svw_strip). A delay on that path cannot meet it, because the functional one-period bound on the same path leaves
+less than the miss at SS, so the ECO (flow/lib/eco_sync.tcl) gives the stage an AO21 that takes `rst_n` directly while
+`test_mode` is low and, through an AND2 with `test_mode` and one delay cell, while it is high: three cells in fill
+sites, no cell moved, removed or resized, six and nine nets rerouted with the three new ones, the route clean.
 
-**Release 1.1 is signed off** under the constraints of its day. It is release 1.0 with the q_ready reset ECO on both
-levels: `q_ready` is low at every edge at which the internal reset is asserted (Banderole-SVW interface specification,
-section 10). It was built from commit 2b18969 by one clean `make signoff` in a fresh clone with an empty build folder,
-which passed all 24 steps in 3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table). Its record is
-commit 80f6fa9, and the README that names it is tagged v1.1. Both ECO levels ended SIGNOFF PASS under the release bars
-(signoff/svw_ready.toml and signoff/svw_strip_ready.toml). With the release 1.2 constraints those databases miss the
-hold above, so those two configurations now fail their slack check.
+Both release 1.2 levels ended SIGNOFF PASS in `make signoff-level` (`signoff run --release`, which compares the figures
+with runs/signoff.csv) with the configurations of commit e3b44e0, on the databases that `make` built in one build
+folder from the flow and ECO scripts of that commit, and the project's own checks passed on those databases and the
+patched copy (Run record: synchroniser hold ECO, sections 5, 6 and 8;
+runs 29 to 32 of the runs table). A release run of e3b44e0 was started and stopped after 2 h 44 min: this machine runs
+every flow stage at about half the speed of the release 1.0 and 1.1 runs, so one `make signoff` would take about eight
+hours, longer than the session (same record, section 7). The stage databases that it had written equal the build's.
 
-The table gives release 1.1's figures, from its release run (commit 2b18969) and its sign-off of the ECO levels.
-Release 1.0's are in its run record.
+The table gives release 1.2's figures, from its sign-off under the release bars (commit e3b44e0). Release 1.1's and
+1.0's are in their run records; release 1.2 moves only the test-mode and `rst_n` figures and the counts of the ECO
+against 1.1.
 
 | Target | Specification | svw | svw_strip |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | +3.9 ps | +0.4 ps |
-| Hold at FF, 8 ps uncertainty | met | +0.2 ps | +2.7 ps |
-| Scan shift clock | 10 ns | register setup +4.99 ns, `rst_n` to `q_ready` +1.29 ns, hold +0.2 ps | register setup +5.03 ns, `rst_n` to `q_ready` +1.34 ns, hold +2.7 ps |
+| Hold at FF, 8 ps uncertainty, every mode | met | +0.2 ps | +2.7 ps |
+| Scan shift clock, SS setup and FF hold | 10 ns | `rst_n` to `q_ready` +1.67 ns, `scan_en` +5.31 ns and +94.6 ps, `rst_n` into the synchroniser +30.9 ps, capture hold +0.2 ps | `rst_n` to `q_ready` +1.72 ns, `scan_en` +5.28 ns and +65.4 ps, `rst_n` into the synchroniser +38.1 ps, capture hold +2.7 ps |
+| `rst_n`, functional one-period bound at SS | 888.8 ps | +16.0 ps | +7.0 ps |
 | `q_ready` in reset | low while the internal reset is asserted | low at every checked edge of reset_ready, both modes | same netlist change |
 | Throughput, conflict-free beats | K lane steps a cycle; locked goal 4.0 | 4.000 at K = 4 | same netlist |
 | Latency | at most 14, identical for every beat | 12 on every result beat | same netlist |
-| Cells | about 50,000 | 73,303 mapped (resynthesis of the patched copy), 81,142 placed with taps, tree, repair and the ECO gate | 81,856 placed |
+| Cells | about 50,000 | 73,303 mapped (resynthesis of the patched copy), 81,145 placed with taps, tree, repair and the ECO cells | 81,859 placed |
 | Utilization | 49% and 55% after global placement | 49.6% after global placement, 51.9% routed | 55.8% after global placement, 58.4% routed |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | held | held |
 | Static IR drop | 3% per rail | 2.16% (15.1 mV) | 2.20% (15.4 mV) |
@@ -68,27 +64,35 @@ Release 1.0's are in its run record.
 | Routing (router's checker, opens, shorts) | no marker | pass | pass |
 | LVS | clean | pass | pass |
 | Register correspondence with the RTL | every register | 12,453 of 12,453 (patched RTL) | 12,453 of 12,453 |
-| Equivalence | strip equal to base | each ECO netlist equal to the patched copy's resynthesis, 12,429 of 12,429 registers | the same, so equal to the base's |
-| Frozen layout | ports, tree, placement, pins, outline of 1.0 kept | pass; 1 cell added, 0 moved, 5 nets rerouted | the same |
+| Equivalence | strip equal to base | each ECO netlist equal to the patched copy's resynthesis, 12,429 of 12,429 registers, with `test_mode` at 0 | the same, so equal to the base's |
+| Frozen layout | ports, tree, placement, pins, outline of 1.1 kept | pass; 3 cells added, 0 moved, 6 nets rerouted | pass; 3 added, 0 moved, 9 rerouted |
 | Pins of the two revisions | west, east, south equal; north order and x | pass (databases and LEFs) | |
 | Scan | full scan, eight chains | 8 chains of 1,553 or 1,554 | same chains |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 
-The project's own checks ran in the release run on the ECO databases and the patched copy (one `make` each), and all
-passed: the release hash check of the rebuilt 1.0 databases, the new reset run failing on the 1.0 RTL, the four-state
-reset simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both levels,
-the target checks of both levels (Vt mix 6.0% SLVT in both), the pin comparison of the two ECO databases, the hand-off
-views of both levels (`make handoff-ready`) and the pin comparison of their LEFs; each broken twin (`-bad`) failed as
-it must. The Banderole-SVW integration notes give the hand-off figures.
+The project's own checks ran on the release 1.2 databases and the patched copy (one `make` each, in the build of the
+sign-off runs), and all passed: the release hash check of the rebuilt 1.0 databases, the new reset run failing on the 1.0 RTL, the
+four-state reset simulation, the equivalence proof of the surviving mutant, the scan shift through every chain of both
+levels, the target checks of both levels, the pin comparison of the two release 1.2 databases, their hand-off views
+(`make handoff-sync`) and the pin comparison of their LEFs; each broken twin (`-bad`) failed as it must. The
+Banderole-SVW integration notes give the hand-off figures.
+
+**Release 1.1 is signed off** under the constraints of its day. It is release 1.0 with the q_ready reset ECO on both
+levels: `q_ready` is low at every edge at which the internal reset is asserted (Banderole-SVW interface specification,
+section 10). It was built from commit 2b18969 by one clean `make signoff` in a fresh clone with an empty build folder,
+which passed all 24 steps in 3 h 42 min (Run record: release 1.1, runs 25 and 26 of the runs table), and that record
+holds its figures. Its record is commit 80f6fa9, and the README that names it is commit fea191e (tag v1.1). Both ECO
+levels ended SIGNOFF PASS under the release bars (signoff/svw_ready.toml and signoff/svw_strip_ready.toml). With the
+release 1.2 constraints those databases miss the hold above, so those two configurations now fail their slack check.
 
 **Release 1.0 is signed off** and stays available (`make signoff-1.0`). It was built from commit e60a87c, with the RTL
-frozen at commit 574d60f, and its record is commit ad7e06c (with the README of commit 9b2974c, tagged v1.0 where the
-release was made). Both levels ended SIGNOFF PASS under the release bars in its release run (Run record: release 1.0,
-runs 17 and 18), and that record holds its targets table. Release 1.1 moved only these figures against it: `q_ready`
-setup at SS +48.5 ps (svw, was +45.6) and +34.6 ps (svw_strip, was +48.7), hold at FF +0.2 ps in svw (was +0.9; the
-port registers' reference arrival moved 0.5 ps earlier), the other port groups of svw by up to 2.1 ps, port-register
-skew in svw 42.4 ps (was 42.5), and one cell more in each level.
+frozen at commit 574d60f, and its record is commit ad7e06c (with the README of commit 9b2974c, tag v1.0). Both levels
+ended SIGNOFF PASS under the release bars in its release run (Run record: release 1.0, runs 17 and 18), and that
+record holds its targets table. Release 1.1 moved only these figures against it: `q_ready` setup at SS +48.5 ps (svw,
+was +45.6) and +34.6 ps (svw_strip, was +48.7), hold at FF +0.2 ps in svw (was +0.9; the port registers' reference
+arrival moved 0.5 ps earlier), the other port groups of svw by up to 2.1 ps, port-register skew in svw 42.4 ps (was
+42.5), and one cell more in each level.
 
 ## What is closed and what is open
 
@@ -106,8 +110,8 @@ it, release 1.0's fault against the requirements is closed: there `q_ready` coul
 copy and on both ECO netlists in sign-off's gate-level runs. For release 1.2: `scan_en` and the test-mode `rst_n`
 timed in sign-off, setup and hold at SS, TT and FF in both levels, as the constraints' comments, the plan (section 4)
 and the interface specification (sections 3.2 and 10) now say; the synchroniser hold ECO that mends the one path they
-found missing hold, with its own sign-off configurations, and `make signoff` extended to apply it. Its sign-off is
-open below.
+found missing hold, with its own sign-off configurations and `make signoff` extended to apply it; both levels' sign-off
+under the release bars and the own checks on their databases. Its release run is open below.
 
 Closed at their cause in the third full run: the slow detailed route (the tree builder's non-default rule on the clock
 nets; a level now routes in 22 minutes and 20 GB instead of 3 h 54 min and 35 GB, so the two levels route side by
@@ -116,23 +120,21 @@ ECO stage's route (8 minutes to 0 violations), pin slew and the `scan_out` port 
 revision DRC, register correspondence, clock-pin slew and hold, which had stood at the first run.
 
 Open, each with its figure from a release run (release 1.0's where the ECOs left it unchanged) or, for release 1.2,
-from its sign-off runs. None is changed in release 1.0, 1.1 or 1.2, since each would move the released databases. A
+from its sign-off under the release bars. None is changed in release 1.0, 1.1 or 1.2, since each would move the released databases. A
 change that does lands only with its own run record and a new release number, and this README then names the release
 whose figures it shows.
 
-- Release 1.2 is not signed off. The strip revision's ECO database is routed clean but was not signed off in the
-  session that built it, neither level has had its sign-off run under the release bars (`make signoff-level`), the
-  project's own checks that follow the sign-off in `make signoff` were not run on the release 1.2 databases, and no
-  release run (one clean `make signoff` in a fresh clone) has been made.
+- Release 1.2 is not signed off: no clean `make signoff` of it has been made. One was started at commit e3b44e0 and
+  stopped after 2 h 44 min, because on this machine, at about twice the release 1.0 run's stage times, it would take
+  about eight hours (Run record: synchroniser hold ECO, section 7).
 - The ECO's test-mode leg is not proved: equivalence holds `test_mode` at 0, where the AO21 passes `rst_n` directly.
   That the delayed leg also carries `rst_n` rests on the ECO script's connections and on the sign-off's gate-level
   runs of the bench, which do not observe the first synchroniser stage in test mode.
-- The functional one-period bound of `rst_n` now passes through the AO21, at +16.0 ps at SS (+38.2 and +30.3 ps in
-  release 1.1).
+- The functional one-period bound of `rst_n` now passes through the AO21, at +16.0 ps (svw) and +7.0 ps (svw_strip)
+  at SS, against +38.2 and +30.3 ps in release 1.1.
 - flow/lib/eco_sync.tcl repeats about 40 lines of flow/lib/eco_ready.tcl (the search for wires that cross a new
   cell, and the reroute list) and 9 of flow/lib/eco.tcl, and its make rule and the own-check targets in eco/sync.mk
   repeat the shape of release 1.1's, because those are frozen with their releases (`duplicates --change`).
-
 - The global route stage's database is not rebuilt bit for bit. Five builds of release 1.0 gave three forms of the
   base outline's (95,160,307, 95,160,319 and 95,160,363 bytes, the second in three builds) and two of the strip
   revision's. The DEF, the route guides, each instance's pin access index and each pin's preferred access points read
@@ -140,7 +142,9 @@ whose figures it shows.
   (release 1.0 record, section 2; release 1.1 record, section 2). The cause was not found. The release hash check
   compares that database by its DEF and route guides when its bytes match no recorded form; that comparison leaves the
   rest of the database out, while the detailed route database after it is still compared by its bytes. In release
-  1.1's release run the database matched a recorded form by its bytes.
+  1.1's release run the database matched a recorded form by its bytes. In the build of release 1.2's sign-off the
+  strip revision's came out in a third form, equal to the record by its DEF and route guides, and in the stopped release
+  run of 1.2 in the release 1.0 run's form.
 - Clock skew at SS is 124.3 ps (svw) and 166.8 ps (svw_strip). No limit binds it, but it drives the hold repair.
 - The input of a macro clock buffer (`macro_clock_buffer_10/A` in svw, `macro_clock_buffer_8/A` in svw_strip) is at
   199.9 and 198.6 ps of slew at SS, a clock net at the 200 ps data-slew limit.
@@ -148,8 +152,8 @@ whose figures it shows.
   interface specification's port timing section sets the shift mode.
 - Thin margins: port-register skew passes by 1.9 ps (svw; 2.0 ps after the release 1.1 ECO) and 3.8 ps (strip), and
   the flow's estimate reads 7 to 9 ps below sign-off's; pin slew by 0.1 ps at `macro_clock_buffer_10/A`; fanout sits
-  at the limit of 32; hold by 0.9 ps (svw; 0.2 ps after the release 1.1 ECO) and setup by 0.4 ps (strip). Any later
-  change of placement or tree can tip them.
+  at the limit of 32; hold by 0.9 ps (svw; 0.2 ps after the release 1.1 ECO) and setup by 0.4 ps (strip); the
+  functional `rst_n` bound by 7.0 ps (strip, release 1.2). Any later change of placement or tree can tip them.
 - The tree step's single-register moves, when undone, were once seen to leave a state other than the one before them
   (third full run record, section 7); the cause was not found.
 - The flow counts the 400 ps input budget and the reference register's clock arrival into the one-period bound of
@@ -192,7 +196,7 @@ package). Detailed routing of one level takes about 20 GB of memory and 25 minut
 | `make` | synthesis, floorplan, scan, and global placement of svw in build/svw |
 | `make svw`, `make svw_strip` | one level to GDS, then the ECO stage (handed-over results in build/LEVEL/results/asap7/svw/eco) |
 | `make eco` | the ECO stage of one level on its routed database |
-| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side (3 h 22 min to 3 h 42 min in the three release runs of 1.1 on 15 cores, 39.3 GB at most; 1.0 alone took 2 h 37 min to 4 h 50 min on machines of this kind), their stage databases against runs/release_1_0.sha1, the release 1.1 ECO on both, `signoff run --release` on each ECO level (which compares its figures with runs/signoff.csv), then the own scripts on the ECO databases and the patched copy, with a summary in build/signoff/summary.txt |
+| `make signoff` | both release 1.0 levels from a clean checkout to GDS side by side, their stage databases against runs/release_1_0.sha1, the release 1.1 and 1.2 ECOs on both, `signoff run --release` on each release 1.2 level (which compares its figures with runs/signoff.csv), then the own scripts on the release 1.2 databases and the patched copy, with a summary in build/signoff/summary.txt (3 h 22 min to 3 h 42 min in the three release runs of 1.1 on 15 cores, 39.3 GB at most; about twice that on a machine at half their speed) |
 | `make signoff-1.0` | release 1.0 alone: both levels, `signoff run --release` on them and the own scripts, summary in build/signoff/summary_1_0.txt |
 | `make eco-ready LEVEL=...` | the release 1.1 ECO of one level on its handed-over 1.0 database (results in build/LEVEL/results/asap7/svw/ready) |
 | `make eco-sync LEVEL=...` | the release 1.2 ECO of one level on its handed-over 1.1 database (results in build/LEVEL/results/asap7/svw/sync) |
